@@ -1,0 +1,36 @@
+# Patch classifier: cases, bench, flow and sign-off
+
+PYTHON      ?= python3
+REVISIONS   := base final
+SIGNOFF_CFG := signoff/patch_classifier.toml
+SIGNOFF_JOBS ?= 8
+
+include flow/flow.mk
+
+.PHONY: cases model-test bench mutants coverage early ci signoff clean-signoff
+
+# Reference model and the cases it writes
+model-test:
+	$(PYTHON) -m unittest discover -s tests -p 'test_model*.py'
+
+cases:
+	$(PYTHON) tests/generate_cases.py
+
+# Sign-off checks on the sources, one output folder a revision
+bench:
+	for revision in $(REVISIONS); do \
+	  signoff run $(SIGNOFF_CFG) -D revision=$$revision -j $(SIGNOFF_JOBS) \
+	    --only lock,design,bench --out build/signoff/bench-$$revision || exit 1; \
+	done
+
+mutants:
+	signoff run $(SIGNOFF_CFG) -D revision=base -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants-base
+
+coverage:
+	signoff run $(SIGNOFF_CFG) -D revision=base -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/coverage-base
+
+early: place
+	signoff run $(SIGNOFF_CFG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) \
+	  --early build/$(REVISION)/place.odb --out build/signoff/early-$(REVISION)
+
+ci: model-test bench mutants early check-placed check-placed-fault

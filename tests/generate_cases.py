@@ -1,0 +1,669 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases tests/cases/<revision>/<run>.hex from the reference model."""
+
+import argparse
+import math
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.block import simulate  # noqa: E402
+from model.scenario import Scenario  # noqa: E402
+from model.weights import generate_weights  # noqa: E402
+
+MASK32 = 0xFFFF_FFFF
+PERIOD = 256
+FIRST_LINE = 16
+LATENCY = 12288
+READY_DELAY = 1024
+
+CAPABILITY = 0x000
+MATCH = 0x001
+THRESHOLD = 0x002
+WEIGHT_COMMIT = 0x003
+STATUS = 0x004
+DROP_COUNT = 0x005
+CLASSIFIED_COUNT = 0x006
+OVERRUN_COUNT = 0x007
+UNPAIRED_COUNT = 0x008
+FRONT_WEIGHTS = 0x200
+FC_WEIGHTS = 0x600
+
+OUTCOMES = {0: "classified", 1: "overrun", 2: "unpaired"}
+
+FRONT = 0
+REAR = 1
+
+
+def t_conv(lanes, revision):
+    fill = 36 if revision == "final" else 24
+    return 9 * math.ceil(512 / lanes) + 72 * math.ceil(512 / lanes) + 72 * math.ceil(1024 / lanes) + fill
+
+
+_weights = {}
+
+
+def weights(seed):
+    if seed not in _weights:
+        _weights[seed] = generate_weights(seed=seed)
+    return _weights[seed]
+
+
+class Case:
+    """A scenario with its line table, stream bookkeeping and the outcomes the run is meant to show."""
+
+    def __init__(self, name, revision, lanes, strict=True):
+        self.name = name
+        self.revision = revision
+        self.lanes = lanes
+        self.t_conv = t_conv(lanes, revision)
+        self.scenario = Scenario(name=name, revision=revision, lanes=lanes, strict=strict)
+        self.first = {}
+        self.last = {}
+        self.busy = {FRONT: set(), REAR: set()}
+        self.intents = {}
+        self.readbacks = []
+        self.minimum_classified = 0
+        self.problems = []
+        self.line_plan = None
+        self.next_index = 0
+
+    # Stimulus
+
+    def reset(self, cycle, length):
+        self.scenario.reset(cycle, length)
+
+    def occupy(self, view, cycles):
+        for cycle in cycles:
+            if cycle in self.busy[view]:
+                raise ValueError(f"{self.name}: view {view} stream already busy in cycle {cycle}")
+            self.busy[view].add(cycle)
+
+    def line(self, view, cycle, timestamp, spacing=1, beats=32):
+        timestamp &= MASK32
+        seed = (timestamp * 2654435761 + view * 40503 + cycle) & MASK32
+        self.scenario.line(view, cycle, timestamp, spacing=spacing, beats=beats, seed=seed)
+        self.first[(view, timestamp)] = cycle
+        self.last[(view, timestamp)] = cycle + (min(beats, 32) - 1) * spacing
+
+    def plan(self, timestamp_base, period=PERIOD, start=FIRST_LINE, rear_delay=0, spacing=None, beats=None,
+             jump=None):
+        """Lines of both views: line k starts at start + k * period (the rear one rear_delay later)."""
+        self.line_plan = dict(timestamp_base=timestamp_base, period=period, start=start, rear_delay=rear_delay,
+                              spacing=spacing or {}, beats=beats or {}, jump=jump)
+        self.next_index = 0
+
+    def plan_start(self, index):
+        plan = self.line_plan
+        period = plan["period"]
+        if callable(period):
+            return period(index)
+        return plan["start"] + index * period
+
+    def plan_timestamp(self, index):
+        plan = self.line_plan
+        jump = plan["jump"]
+        if jump is not None and index >= jump[0]:
+            return plan["timestamp_base"] + index + jump[1]
+        return plan["timestamp_base"] + index
+
+    def lines_through(self, index):
+        """Add the planned lines up to line index."""
+        plan = self.line_plan
+        while self.next_index <= index:
+            k = self.next_index
+            spacing = next((value for (low, high), value in plan["spacing"].items() if low <= k <= high), 1)
+            for view in (FRONT, REAR):
+                cycle = self.plan_start(k) + (plan["rear_delay"] if view == REAR else 0)
+                self.line(view, cycle, self.plan_timestamp(k), spacing=spacing,
+                          beats=plan["beats"].get((view, k), 32))
+            self.next_index += 1
+
+    def lines_to(self, cycle):
+        """Add the planned lines that start before cycle."""
+        while self.plan_start(self.next_index) < cycle:
+            self.lines_through(self.next_index)
+
+    def descriptor(self, view, object_id, x, angle, offset, timestamp, after):
+        """Descriptor whose last beat comes `after` cycles after the last beat of its closing line."""
+        timestamp &= MASK32
+        last = self.last[(view, timestamp)] + after
+        return self.descriptor_at(view, last - 1, object_id, x, angle, offset, timestamp)
+
+    def descriptor_at(self, view, cycle, object_id, x, angle, offset, timestamp):
+        self.occupy(view, (cycle, cycle + 1))
+        self.scenario.descriptor(view, cycle, object_id, x, angle, offset, timestamp & MASK32)
+        return cycle + 1
+
+    def reference(self, view, timestamp, x):
+        return self.first[(view, timestamp & MASK32)] + x // 8
+
+    def beat(self, view, cycle, data, last):
+        self.occupy(view, (cycle,))
+        self.scenario.beat(view, cycle, data, last)
+
+    def write(self, cycle, address, data):
+        self.occupy(FRONT, (cycle, cycle + 1))
+        self.scenario.config_write(cycle, address, data)
+        return cycle + 2
+
+    def read(self, cycle, address, expect, upper=False, capability=False):
+        """A configuration read and the readback value it should give (None where the model alone decides)."""
+        self.occupy(FRONT, (cycle, cycle + 1))
+        self.scenario.config_read(cycle, address, upper=upper, capability=capability)
+        if expect is not False:
+            self.readbacks.append((cycle, address, expect))
+        return cycle + 2
+
+    def load_weights(self, cycle, seed=1):
+        free = self.scenario.load_weights(cycle, weights(seed))
+        self.occupy(FRONT, range(cycle, free))
+        return free
+
+    def free_front(self, cycle):
+        """First cycle from `cycle` on in which a packet fits on the front stream."""
+        while cycle in self.busy[FRONT] or cycle + 1 in self.busy[FRONT]:
+            cycle += 1
+        return cycle
+
+    # Outcomes
+
+    def intend(self, object_id, outcome, late=False):
+        """The reject word that object_id should get (outcome None: any)."""
+        self.intents[object_id] = (outcome, late)
+
+    def verify(self, words):
+        seen = defaultdict(list)
+        readbacks = []
+        classified = 0
+        for word in words:
+            if word.tuser:
+                readbacks.append(word.data)
+                continue
+            outcome = OUTCOMES.get(word.data & 7, f"outcome {word.data & 7}")
+            seen[word.data >> 16].append((outcome, bool(word.data >> 4 & 1)))
+            classified += outcome == "classified"
+        for object_id, (outcome, late) in sorted(self.intents.items()):
+            got = seen.pop(object_id, [])
+            if len(got) != 1:
+                self.problems.append(f"object {object_id:04x}: {len(got)} words {got}, meant ({outcome}, late {late})")
+            elif outcome is not None and got[0] != (outcome, late):
+                self.problems.append(f"object {object_id:04x}: {got[0]}, meant ({outcome}, late {late})")
+        for object_id, got in sorted(seen.items()):
+            self.problems.append(f"object {object_id:04x}: unintended words {got}")
+        wanted = [(address, value) for _, address, value in sorted(self.readbacks)]
+        if len(wanted) != len(readbacks):
+            self.problems.append(f"{len(readbacks)} readback words, meant {len(wanted)}")
+        for (address, value), data in zip(wanted, readbacks):
+            if value is not None and value != data:
+                self.problems.append(f"readback of {address:03x}: {data:08x}, meant {value:08x}")
+        if classified < self.minimum_classified:
+            self.problems.append(f"{classified} classified words, meant at least {self.minimum_classified}")
+        return classified
+
+    def finish(self, margin=16):
+        """Run the model to past the last word, then end the run just after it and run the model again."""
+        stimulus = [cycle for cycle, _, _ in self.readbacks] + [max(self.busy[FRONT] | self.busy[REAR] | {0})]
+        horizon = max(stimulus) + LATENCY + 8 * PERIOD
+        self.lines_to(horizon)
+        self.scenario.end(horizon)
+        words = simulate(self.scenario)
+        end = max([word.cycle for word in words] + stimulus) + margin
+        if end > horizon - 4 * PERIOD:
+            self.problems.append(f"words up to cycle {end - margin}, too close to the horizon {horizon}")
+        self.scenario.lines = [line for line in self.scenario.lines if line.cycle < end]
+        self.scenario.end(end)
+        again = simulate(self.scenario)
+        if again != [word for word in words if word.cycle < end]:
+            self.problems.append("the words change when the run is cut short after its last word")
+        return again
+
+
+# Runs
+
+def run_workload(revision, lanes):
+    """Pairs offered at 0.8 T_conv, so that the stacks never wait for work."""
+    case = Case("workload", revision, lanes)
+    base = 0x0001_2000
+    case.reset(0, 8)
+    free = case.load_weights(FIRST_LINE)
+    free = case.write(free, THRESHOLD, 0x3020_4010)
+    interval = int(0.8 * case.t_conv)
+    count = 8
+    last_index = 14 + (count - 1) * interval // PERIOD + 8
+    case.plan(base)
+    case.lines_through(last_index)
+
+    xs = [0, 255, 37, 128, 201, 90, 163, 60]
+    rear_xs = [3, 250, 40, 124, 201, 95, 160, 66]
+    front_angles = [5, 70, 133, 120, 198, 250, 90, 180]
+    rear_angles = [37, 100, 165, 150, 230, 20, 210, 60]
+    offsets = [1, 6, 4, 8, 3, 5, 7, 2]
+    skews = [0, 2, -1, 3, 1, -2, 4, 0]
+    front_after = [20, 180, 60, 100, 240, 35, 150, 90]
+    rear_after = [90, 40, 200, 25, 120, 230, 70, 160]
+    for k in range(count):
+        front_line = 14 + k * interval // PERIOD
+        rear_line = front_line + skews[k]
+        object_id = 0x0100 + k
+        case.descriptor(FRONT, object_id, xs[k], front_angles[k], offsets[k], base + front_line, front_after[k])
+        case.descriptor(REAR, object_id, rear_xs[k], rear_angles[k], offsets[k], base + rear_line, rear_after[k])
+        case.intend(object_id, "overrun" if k % 4 == 3 else "classified")
+    case.minimum_classified = 5
+
+    capability = case.free_front(case.last[(FRONT, base + 20)] + 7)
+    case.read(capability, CAPABILITY, (0x5043 << 16) | ((revision == "final") << 8) | lanes, capability=True)
+
+    words = case.finish()
+    return case, words
+
+
+def run_timeout(revision, lanes):
+    """Time-out at skew 24 with the partner at the 256-cycle limit, skew 25, and a skew rewrite while an entry waits."""
+    case = Case("timeout", revision, lanes)
+    base = 0x0000_0300
+    case.reset(0, 8)
+    free = case.load_weights(FIRST_LINE)
+    case.plan(base, spacing={(30, 60): 8})
+    case.lines_through(76)
+
+    # Skew exactly 24, partner at the limit, contiguous lines
+    case.descriptor(FRONT, 0x0A01, 100, 20, 2, base + 12, 20)
+    case.descriptor(REAR, 0x2A01, 100, 20, 2, base + 36, 256)
+    case.intend(0x0A01, "classified")
+
+    # Skew 25: both wait and time out
+    case.descriptor(FRONT, 0x0C01, 150, 0, 4, base + 14, 30)
+    case.descriptor(REAR, 0x2C01, 150, 0, 4, base + 39, 30)
+    case.intend(0x0C01, "unpaired")
+    case.intend(0x2C01, "unpaired")
+
+    # Skew exactly 24, partner at the limit, gapped lines
+    case.descriptor(FRONT, 0x0A02, 200, 60, 3, base + 32, 40)
+    paired = case.descriptor(REAR, 0x2A02, 200, 60, 3, base + 56, 256)
+    case.intend(0x0A02, "classified")
+
+    # Skew rewritten from 24 to 10 while a front entry waits; a rear partner at skew 15 then finds no match
+    case.descriptor(FRONT, 0x0B01, 40, 0, 2, base + 50, 25)
+    case.write(case.free_front(paired + 10), MATCH, 0x0A08)
+    case.descriptor(REAR, 0x2B01, 40, 0, 2, base + 65, 30)
+    case.write(case.free_front(case.first[(FRONT, base + 70)]), MATCH, 0x1808)
+    case.intend(0x0B01, "unpaired")
+    case.intend(0x2B01, "unpaired")
+
+    words = case.finish()
+    return case, words
+
+
+def run_outputs(revision, lanes):
+    """Words due close together: two objects on one later line, two in one beat, and an unpaired word among them."""
+    case = Case("outputs", revision, lanes)
+    base = 0x0001_0000
+    rear_delay = 31
+    case.reset(0, 8)
+    case.load_weights(FIRST_LINE)
+    case.plan(base, rear_delay=rear_delay)
+    case.lines_through(64)
+
+    # Two objects closing on rear line 16 at columns 60 and 190: one classified, one overrun, both exact
+    case.descriptor(FRONT, 0x0101, 60, 40, 3, base + 13, 50)
+    case.descriptor(FRONT, 0x0102, 190, 170, 3, base + 14, 80)
+    case.descriptor(REAR, 0x2101, 60, 45, 3, base + 16, 20)
+    case.descriptor(REAR, 0x2102, 190, 175, 5, base + 16, 40)
+    case.intend(0x0101, "classified")
+    case.intend(0x0102, "overrun")
+
+    # Two objects in one beat of rear line 32: the classified one keeps the cycle, the overrun one is late
+    case.descriptor(FRONT, 0x0201, 64, 90, 4, base + 30, 30)
+    case.descriptor(FRONT, 0x0202, 70, 220, 6, base + 31, 60)
+    case.descriptor(REAR, 0x2201, 64, 95, 4, base + 32, 10)
+    case.descriptor(REAR, 0x2202, 70, 215, 6, base + 32, 14)
+    case.intend(0x0201, "classified")
+    case.intend(0x0202, "overrun", late=True)
+
+    # Two overrun words in one beat of rear line 36: the pair whose later descriptor came first keeps the cycle
+    case.descriptor(FRONT, 0x0301, 130, 10, 2, base + 34, 20)
+    case.descriptor(FRONT, 0x0302, 135, 250, 2, base + 35, 40)
+    case.descriptor(REAR, 0x2301, 130, 10, 2, base + 36, 60)
+    case.descriptor(REAR, 0x2302, 135, 250, 2, base + 36, 66)
+    case.intend(0x0301, "overrun")
+    case.intend(0x0302, "overrun", late=True)
+
+    # A rear entry whose unpaired word is first due in the cycle of the classified word on rear line 32
+    case.descriptor(REAR, 0x2401, 250, 0, 0, base + 55, 100)
+    case.intend(0x2401, "unpaired")
+
+    words = case.finish()
+    return case, words
+
+
+def run_burst(revision, lanes):
+    """Bursts of four descriptors in 8 cycles, with all patch slots held and with slots free."""
+    case = Case("burst", revision, lanes)
+    base = 0x0000_8000
+    case.reset(0, 8)
+    case.load_weights(FIRST_LINE)
+    case.plan(base)
+    case.lines_through(40)
+
+    # Four rear entries hold every rear slot
+    for k, x in enumerate((240, 230, 220, 210)):
+        case.descriptor(REAR, 0x2500 + k, x, 0, 4, base + 4 + k, 20)
+        case.intend(0x2500 + k, "unpaired")
+
+    # Rear burst whose fourth descriptor completes a pair that has no slot at dispatch
+    case.descriptor(FRONT, 0x0504, 160, 0, 0, base + 8, 250)
+    burst = case.last[(REAR, base + 9)] + 10
+    for k, x in enumerate((30, 70, 110, 160)):
+        case.descriptor_at(REAR, burst + 2 * k, 0x2510 + k, x, 64 * k + 16, 3, base + 9)
+    for k in range(3):
+        case.intend(0x2510 + k, "unpaired")
+    case.intend(0x0504, "overrun")
+
+    # Front burst with slots free: the pair-completing fourth descriptor is extracted second and is classified
+    case.descriptor(REAR, 0x2604, 120, 100, 5, base + 35, 30)
+    burst = case.last[(FRONT, base + 36)] + 10
+    for k, x in enumerate((20, 60, 200, 120)):
+        case.descriptor_at(FRONT, burst + 2 * k, 0x0600 + k, x, 32 * k + 8, 5, base + 36)
+    for k in range(3):
+        case.intend(0x0600 + k, "unpaired")
+    case.intend(0x0603, "classified")
+
+    words = case.finish()
+    return case, words
+
+
+def run_reset(revision, lanes):
+    """Minimum resets from the start and in mid-line, with accesses in the first accepted cycle."""
+    case = Case("reset", revision, lanes)
+    base = 0x0000_4000
+    case.reset(0, 2)
+    case.read(3, MATCH, 0x0000_1808)
+    free = case.load_weights(5)
+    case.plan(base)
+    case.lines_through(40)
+    free = case.write(free, THRESHOLD, 0)
+    free = case.write(free, MATCH, 0x0C05)
+
+    # Pair in the stacks when the reset comes: no word
+    case.descriptor(FRONT, 0x0701, 100, 0, 2, base + 12, 30)
+    case.descriptor(REAR, 0x2701, 100, 0, 2, base + 12, 40)
+
+    # Reset over the last two beats of line 19; the readback in flight and a packet ending in the cycle before
+    # the first accepted one are lost
+    reset = case.first[(FRONT, base + 19)] + 30
+    case.read(reset - 6, THRESHOLD, False)
+    case.reset(reset, 2)
+    case.descriptor_at(FRONT, reset + 1, 0x0D02, 50, 0, 0, base + 19)
+    accepted = reset + 3
+    case.read(accepted, MATCH, 0x0000_1808)
+    case.descriptor_at(REAR, accepted, 0x2D01, 50, 0, 0, base + 19)
+
+    # Patch over lines from before the reset: overrun; a patch of later lines: classified with the kept weights
+    case.descriptor(FRONT, 0x0E01, 70, 0, 2, base + 26, 40)
+    case.descriptor(REAR, 0x2E01, 70, 0, 2, base + 26, 50)
+    case.intend(0x0E01, "overrun")
+    case.descriptor(FRONT, 0x0F01, 96, 0, 0, base + 30, 30)
+    done = case.descriptor(REAR, 0x2F01, 96, 0, 0, base + 30, 40)
+    case.intend(0x0F01, "classified")
+
+    case.read(case.free_front(done + 20), DROP_COUNT, 0x0000_0001)
+    after = case.reference(REAR, base + 30, 96) + LATENCY + 4
+    after = case.read(after, CLASSIFIED_COUNT, 1)
+    case.read(after, OVERRUN_COUNT, 1)
+
+    words = case.finish()
+    return case, words
+
+
+def run_ring(revision, lanes):
+    """More than 32 lines, the 32-bit timestamp wrap, an incomplete line and a timestamp jump."""
+    case = Case("ring", revision, lanes, strict=False)
+    base = 0xFFFF_FFF4
+    jump = 7
+    case.reset(0, 8)
+    case.load_weights(FIRST_LINE)
+    case.plan(base, beats={(FRONT, 24): 20}, jump=(47, jump))
+    case.lines_through(56)
+
+    # Pair across the wrap, front at 0xFFFFFFFE and rear at 0x00000002
+    case.descriptor(FRONT, 0x0801, 140, 200, 1, base + 10, 60)
+    case.descriptor(REAR, 0x2801, 138, 210, 1, base + 14, 30)
+    case.intend(0x0801, "classified")
+
+    # Patch over the incomplete front line 24
+    case.descriptor(FRONT, 0x0802, 30, 0, 0, base + 26, 20)
+    case.descriptor(REAR, 0x2802, 30, 0, 0, base + 26, 20)
+    case.intend(0x0802, "overrun")
+
+    # Object on line 40, after the ring has wrapped
+    case.descriptor(FRONT, 0x0803, 180, 90, 0, base + 40, 50)
+    case.descriptor(REAR, 0x2803, 176, 95, 0, base + 40, 70)
+    case.intend(0x0803, "classified")
+
+    # Patch over lines from before the timestamp jump
+    case.descriptor(FRONT, 0x0804, 100, 0, 0, base + jump + 50, 20)
+    case.descriptor(REAR, 0x2804, 100, 0, 0, base + jump + 50, 30)
+    case.intend(0x0804, "overrun")
+
+    words = case.finish()
+    return case, words
+
+
+def run_queue(revision, lanes):
+    """The full queue, its drops, and the readback buffer overflowing while unpaired words hold the port."""
+    case = Case("queue", revision, lanes)
+    base = 0x0000_0100
+    rear_delay = 16
+    case.reset(0, 8)
+    case.write(FIRST_LINE, MATCH, 0x0208)
+    case.plan(base, rear_delay=rear_delay)
+    case.lines_through(12)
+
+    start = case.last[(REAR, base + 3)] + 1
+    for k in range(16):
+        case.descriptor_at(FRONT, start + 2 * k, 0x0900 + k, 8 * k, 0, 2, base + 3)
+        case.descriptor_at(REAR, start + 2 * k, 0x2900 + k, 135 + 8 * k, 0, 2, base + 3)
+        case.intend(0x0900 + k, "unpaired")
+        case.intend(0x2900 + k, "unpaired")
+    case.descriptor_at(FRONT, start + 32, 0x0910, 60, 0, 2, base + 3)
+    case.descriptor_at(REAR, start + 32, 0x2910, 200, 0, 2, base + 3)
+    case.read(start + 40, STATUS, 32 << 8)
+
+    # Reads while the unpaired words hold the port for 32 cycles; the fifth and sixth find four waiting
+    unpaired = case.last[(FRONT, base + 5)] + 264
+    reads = unpaired + 2
+    for k, (address, value) in enumerate(((CAPABILITY, None), (MATCH, 0x0208), (THRESHOLD, MASK32),
+                                          (DROP_COUNT, 0x0000_0002), (MATCH, False), (THRESHOLD, False))):
+        case.read(reads + 2 * k, address, value, capability=address == CAPABILITY)
+    case.read(unpaired + 200, DROP_COUNT, 0x0002_0002)
+    case.read(unpaired + 202, UNPAIRED_COUNT, 32)
+
+    words = case.finish()
+    return case, words
+
+
+def run_config(revision, lanes):
+    """Register access, framing errors, and a weight update that abandons the pairs in the stacks and the head."""
+    case = Case("config", revision, lanes)
+    base = 0x0002_0000
+    case.reset(0, 8)
+    case.plan(base)
+    case.lines_through(80)
+    free = case.load_weights(FIRST_LINE)
+
+    # Registers
+    free = case.write(free, MATCH, 0x1E06)
+    free = case.read(free, MATCH, 0x0000_1806)
+    free = case.write(free, CAPABILITY, 0)
+    free = case.read(free, CAPABILITY, (0x5043 << 16) | ((revision == "final") << 8) | lanes, capability=True)
+    free = case.read(free, MATCH, 0, upper=True)
+    free = case.read(free, 0x009, 0)
+    free = case.read(free, 0x1FF, 0)
+    free = case.write(free, THRESHOLD, 0x2040_6080)
+    free = case.read(free, THRESHOLD, 0x2040_6080)
+
+    # A weight read opens an update until WEIGHT_COMMIT
+    requantization = weights(1).image("front", revision)[168]
+    free = case.read(free, FRONT_WEIGHTS + 2 * 168, requantization & MASK32)
+    free = case.read(free, FRONT_WEIGHTS + 2 * 168, requantization >> 32 & MASK32, upper=True)
+    free = case.read(free, STATUS, 1)
+    free = case.write(free, WEIGHT_COMMIT, 0)
+    free = case.read(free + 2, STATUS, 0) + 2
+
+    # Framing errors: one beat, three beats, kind 3, and a configuration packet on the rear stream
+    case.beat(FRONT, free, 0x0000_0000_0000_1234, True)
+    case.beat(FRONT, free + 2, 0x0000_0000_0000_1235, False)
+    case.beat(FRONT, free + 3, 1 << 62, False)
+    case.beat(FRONT, free + 4, 0, True)
+    case.beat(FRONT, free + 6, 3 << 62, False)
+    case.beat(FRONT, free + 7, 0, True)
+    case.beat(REAR, free, 1 << 62 | THRESHOLD, False)
+    case.beat(REAR, free + 1, 0, True)
+    free = case.read(free + 10, DROP_COUNT, 0x0004_0000)
+
+    # Pair A runs first, pair B waits for the stacks
+    done = case.descriptor(FRONT, 0x0A01, 120, 15, 2, base + 14, 40)
+    done = max(done, case.descriptor(REAR, 0x2A01, 118, 20, 2, base + 14, 60))
+    dispatch = done + READY_DELAY
+    b_line = (dispatch + 4000 - FIRST_LINE) // PERIOD
+    case.descriptor(FRONT, 0x0A02, 30, 140, 4, base + b_line - 1, 50)
+    case.descriptor(REAR, 0x2A02, 33, 145, 4, base + b_line, 30)
+    case.descriptor(FRONT, 0x0A03, 220, 80, 2, base + b_line + 1, 20)
+    case.descriptor(REAR, 0x2A03, 224, 85, 2, base + b_line + 2, 20)
+    case.intend(0x0A01, "classified")
+    case.intend(0x0A02, "overrun")
+    case.intend(0x0A03, "classified")
+
+    # Class biases rewritten once A has left the head, while B is in the stacks
+    access = case.free_front(dispatch + case.t_conv + 470)
+    free = case.write(access, FC_WEIGHTS + 2 * 204, (0xFFFF_F000 << 32) | 0x0000_0400)
+    free = case.write(free, FC_WEIGHTS + 2 * 204 + 1, (0x0000_0800 << 32) | 0xFFFF_FC00)
+    free = case.write(free, WEIGHT_COMMIT, 0)
+
+    # Register traffic while pair C is computed
+    during = free + 2000
+    during = case.write(during, THRESHOLD, 0)
+    during = case.read(during, THRESHOLD, 0)
+    during = case.read(during, MATCH, 0x0000_1806)
+    during = case.read(during, CLASSIFIED_COUNT, 0)
+
+    deadline = case.reference(REAR, base + b_line + 2, 224) + LATENCY
+    after = case.read(deadline + 8, CLASSIFIED_COUNT, 2)
+    case.read(after, OVERRUN_COUNT, 1)
+
+    words = case.finish()
+    return case, words
+
+
+def run_pairing(revision, lanes):
+    """Offset views, both views in one cycle, differing IDs, the oldest candidate, the x tolerance and gapped lines."""
+    case = Case("pairing", revision, lanes)
+    base = 0x0003_0000
+    rear_delay = 100
+    case.reset(0, 8)
+    case.load_weights(FIRST_LINE)
+    case.plan(base, rear_delay=rear_delay, spacing={(24, 39): 7})
+    case.lines_through(40)
+
+    # Both last beats in one cycle, rear line later than the front one with the same timestamp
+    both = case.last[(REAR, base + 12)] + 5
+    case.descriptor_at(FRONT, both, 0x1101, 80, 0, 2, base + 12)
+    case.descriptor_at(REAR, both, 0x2101, 84, 128, 2, base + 12)
+    case.intend(0x1101, "classified")
+
+    # Two front candidates: the rear descriptor takes the older one
+    case.descriptor(FRONT, 0x1102, 150, 0, 0, base + 13, 30)
+    case.descriptor(FRONT, 0x1103, 153, 0, 0, base + 14, 30)
+    case.descriptor(REAR, 0x2104, 151, 0, 0, base + 15, 30)
+    case.intend(0x1102, "overrun")
+    case.intend(0x1103, "unpaired")
+
+    # x difference of exactly the tolerance pairs, one more does not
+    case.descriptor(FRONT, 0x1105, 200, 0, 0, base + 16, 30)
+    case.descriptor(REAR, 0x2105, 208, 0, 0, base + 16, 30)
+    case.intend(0x1105, "overrun")
+    case.descriptor(FRONT, 0x1108, 100, 0, 0, base + 17, 30)
+    case.descriptor(REAR, 0x2108, 109, 0, 0, base + 17, 30)
+    case.intend(0x1108, "unpaired")
+    case.intend(0x2108, "unpaired")
+
+    # Rear first, front three lines later, on gapped lines: the front reference counts
+    case.descriptor(REAR, 0x2107, 238, 192, 3, base + 27, 40)
+    case.descriptor(FRONT, 0x1107, 240, 200, 3, base + 30, 100)
+    case.intend(0x1107, "classified")
+
+    words = case.finish()
+    return case, words
+
+
+def run_slow_lines(revision, lanes):
+    """Lines 1,500 cycles apart with gapped beats, after a fast start that fills the rings."""
+    case = Case("slow_lines", revision, lanes)
+    base = 0x0004_0000
+    slow_start = FIRST_LINE + 12 * PERIOD
+    slow = 1500
+    case.reset(0, 8)
+    case.load_weights(FIRST_LINE)
+    case.plan(base, period=lambda index: FIRST_LINE + index * PERIOD if index < 12 else
+              slow_start + (index - 12) * slow, spacing={(12, 10**6): 45})
+    case.lines_through(20)
+
+    # Descriptor at the limit after a line late in its beats
+    case.descriptor(FRONT, 0x1201, 250, 45, 1, base + 12, 100)
+    case.descriptor(REAR, 0x2201, 247, 50, 2, base + 13, 256)
+    case.intend(0x1201, "classified")
+
+    # A second pair while the stacks are busy
+    case.descriptor(FRONT, 0x1202, 20, 160, 2, base + 13, 60)
+    case.descriptor(REAR, 0x2202, 24, 150, 3, base + 14, 40)
+    case.intend(0x1202, "overrun")
+
+    words = case.finish()
+    return case, words
+
+
+RUNS = {
+    "workload": run_workload,
+    "timeout": run_timeout,
+    "outputs": run_outputs,
+    "burst": run_burst,
+    "reset": run_reset,
+    "ring": run_ring,
+    "queue": run_queue,
+    "config": run_config,
+    "pairing": run_pairing,
+    "slow_lines": run_slow_lines,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--lanes", type=int, default=16, help="MAC_LANES of the RTL (default 16)")
+    parser.add_argument("--revision", choices=("base", "final"), action="append")
+    parser.add_argument("--run", choices=sorted(RUNS), action="append")
+    arguments = parser.parse_args()
+
+    failures = 0
+    total = 0
+    for revision in arguments.revision or ("base", "final"):
+        for name in arguments.run or RUNS:
+            case, words = RUNS[name](revision, arguments.lanes)
+            classified = case.verify(words)
+            path = ROOT / "tests" / "cases" / revision / f"{name}.hex"
+            case.scenario.write(path, words, workload=name == "workload")
+            cycles = case.scenario.end_cycle + 1
+            total += cycles
+            print(f"{revision}/{name}: {cycles} cycles, {len(words)} words, {classified} classified")
+            for problem in case.problems:
+                print(f"  MISMATCH {problem}")
+            failures += len(case.problems)
+    print(f"{total} cycles in all")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
