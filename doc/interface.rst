@@ -372,4 +372,4 @@ Reset
 
 ``rst_n`` is synchronous and active low. It must be low for at least 2 cycles. The block acts on a transfer in cycle c only if ``rst_n`` is high in cycles c - 1 and c, so the first cycle in which every port accepts a transfer is the second cycle with ``rst_n`` high. No port accepts a transfer while the logic behind it is in reset.
 
-Reset clears every control register: the ring's line valid bits and first-beat cycles, the descriptor framing, the queue, the patch slots, the sequencer and FC head state, the readback buffer, the configuration registers (to their reset values) and the counters. It does not clear the SRAM contents. A line that was being received when reset began is incomplete, and a descriptor that refers to a line whose first beat came before the reset ended is dropped, because that line has no first-beat cycle. A pair whose patch needs a line that ended during reset gets the overrun word. ``reject_tvalid`` is low from the fourth cycle of reset until the first word after it.
+Reset clears every control register: the ring's line valid bits and first-beat cycles, the descriptor framing, the queue, the patch slots, the sequencer and FC head state, the readback buffer, the configuration registers (to their reset values) and the counters. It does not clear the SRAM contents. A line that was being received when reset began is incomplete, and a descriptor that refers to a line whose first beat came before the reset ended is dropped, because that line has no first-beat cycle. A pair whose patch needs a line that ended during reset gets the overrun word. ``reject_tvalid`` is low from the fourth cycle after ``rst_n`` goes low (cycle c + 3 when ``rst_n`` is first low in cycle c) until the first word after the reset.

@@ -281,7 +281,7 @@ The outcome of a pair near a limit depends on a few exact cycle rules, which the
    * - reject word of a pair
      - deadline, the queue presenting it to ``reject_output`` one cycle before
 
-An extraction starts in cycle s, the first cycle in which the view's extractor is idle, one of its four slots is free, and an entry of that view needs a patch (paired entries first, then the earliest inserted; the lowest free slot). Its 256 pixel steps follow in patch raster order, step k no earlier than cycle s + 1 + k. A step that reads the ring waits a cycle whenever the ring writes the same bank in that cycle. A step whose pixel is 0 by the window rules reads nothing and never waits. The slot is complete 4 cycles after the last step, and the extractor is idle again in the cycle after the last step.
+An extraction starts in cycle s, the first cycle in which the view's extractor is idle, one of its four slots is free, and an entry of that view needs a patch (paired entries first, then the earliest inserted; the lowest free slot). Its 256 pixel steps follow in patch raster order, step k no earlier than cycle s + 1 + k. A step that reads the ring waits a cycle whenever the ring writes the same bank in that cycle. A step whose pixel is 0 by the window rules reads nothing and never waits. The slot is complete 4 cycles after the last step, or 10 in the final revision, whose scale and offset settle 6 cycles after the last word. The extractor is idle again in the cycle after the last step.
 
 A pair is dispatched in cycle d, the first cycle at or after its ready cycle in which the stacks are free and no weight update is open, and in which no ready pair with an earlier later descriptor is waiting. The stacks are free again in cycle d + T_conv. The admission test in cycle d needs both slots complete by cycle d. The slots of an admitted pair are free again from d + 9 ceil(512 / L) + 16, and those of a refused pair from d + 1.
 

@@ -31,3 +31,6 @@ export SYNTH_ARGS              = -noabc
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Small tables and register arrays are inferred as memories and mapped to flops
+export SYNTH_MEMORY_MAX_BITS   = 32768

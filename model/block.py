@@ -82,10 +82,11 @@ class Job:
     last_step: int
     bad: bool
     pixels: np.ndarray
+    settle: int
 
     @property
     def complete(self):
-        return self.last_step + SLOT_COMPLETE
+        return self.last_step + self.settle
 
 
 @dataclass(eq=False)
@@ -639,7 +640,7 @@ class Block:
                     bad = True
                 else:
                     pixels[index] = value
-        return Job(entry, slot, start, step, bad, pixels.reshape(16, 16))
+        return Job(entry, slot, start, step, bad, pixels.reshape(16, 16), SLOT_COMPLETE[self.revision])
 
     # Dispatch and admission
 

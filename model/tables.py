@@ -20,7 +20,7 @@ EOL_PULSE = 2
 TIMEOUT_DELAY = 258
 UNPAIRED_DELAY = 4
 CONFIG_EFFECT = 2
-SLOT_COMPLETE = 4
+SLOT_COMPLETE = {"base": 4, "final": 10}
 MAX_SKEW = 24
 
 # Register addresses

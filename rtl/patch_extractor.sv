@@ -104,6 +104,7 @@ module patch_extractor #(
   logic [7:0] b_step;
   logic [1:0] b_slot;
   logic c_last;
+  logic done_pulse;
   logic bad;
   logic [7:0] pixel;
   logic [7:0] first_even;
@@ -114,7 +115,7 @@ module patch_extractor #(
 
   // Clock gate, open from the take until the last word and result have left
   assign job_take = job_valid & ~busy & ~rst;
-  assign clock_enable = rst | job_take | busy | a_valid | b_valid | c_last | done_valid | act_wr_valid | normalizer_active;
+  assign clock_enable = rst | job_take | busy | a_valid | b_valid | c_last | done_pulse | act_wr_valid | normalizer_active;
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -263,12 +264,12 @@ module patch_extractor #(
       a_valid <= 1'b0;
       b_valid <= 1'b0;
       c_last <= 1'b0;
-      done_valid <= 1'b0;
+      done_pulse <= 1'b0;
     end else begin
       a_valid <= advance;
       b_valid <= a_valid;
       c_last <= b_valid & (b_step == 8'd255);
-      done_valid <= c_last;
+      done_pulse <= c_last;
     end
   end
 
@@ -283,6 +284,23 @@ module patch_extractor #(
     b_step <= a_step;
     b_slot <= a_slot;
   end
+
+  // The final revision reports the slot six cycles later, once its scale and offset are held
+`ifdef PATCH_CLASSIFIER_FINAL
+  logic [5:0] done_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_delay <= '0;
+    end else begin
+      done_delay <= {done_delay[4:0], done_pulse};
+    end
+  end
+
+  assign done_valid = done_delay[5];
+`else
+  assign done_valid = done_pulse;
+`endif
 
   // Done
   always_ff @(posedge gated_clk) begin

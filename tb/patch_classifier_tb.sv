@@ -179,7 +179,8 @@ module patch_classifier_tb;
     if (record_kind(record) != KIND_RESET || record_cycle(record) != 0 || record[31:0] == 0) begin
       fail($sformatf("case %s does not open with a reset in cycle 0", path));
     end
-    check_from = int'(record[31:0]);
+    // The port is defined from the fourth cycle of the opening reset on
+    check_from = int'(record[31:0]) > 3 ? int'(record[31:0]) : 3;
 
     for (int i = 0; i < RECORDS && end_cycle < 0; i++) begin
       record = records[i];
