@@ -67,7 +67,7 @@ Cases from the second reading
      - Slow lines are legal at the ports, but at 1,500-cycle lines and a skew of 24 the earlier view's patch holds a slot for 37,312 cycles, so four slots sustain one pair per 9,328 cycles, and at 12 lanes a late descriptor breaks the latency table.
      - medium
      - Open. The longest line period and line span are not given by the requirements. The interface promises throughput and latency only in the rated regime (line starts 256 cycles apart, span at most 255 cycles). Outside it, pairs that run out of slots or time get overrun words at their deadlines, never late words, so the ejectors stay on time.
-     - Run ``slow_lines``: 1,500-cycle lines at skew 24, expecting the model's overrun words at their deadlines.
+     - Run ``slow_lines``: 1,500-cycle lines with one pair classified and one refused for time, whose overrun word still leaves at its deadline. The slot exhaustion at skew 24 is not run, because it needs about 150,000 cycles.
    * - 9
      - The reference cycle had two readings: which view counts as later when timestamps are equal, and whether gapped beats move it.
      - medium

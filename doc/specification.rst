@@ -111,7 +111,7 @@ The first-layer operand of pixel p is clamp((p scale - offset + 32) >> 6, -128, 
 Memories
 --------
 
-Writes are whole words, because the macros have no write mask. Each wrapper registers the macro's read data, so the data of a read issued in cycle c is available from a register in cycle c + 2.
+Writes are whole words, because the macros have no write mask. Each wrapper registers the macro's read data, so the data of a read issued in cycle c is available from a register in cycle c + 2. The macro itself is the instance ``u_macro`` inside its wrapper.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ Writes are whole words, because the macros have no write mask. Each wrapper regi
    * - fakeram_256x64
      - 16.72 x 42.0
      - 8
-     - ``u_front_ring.u_bank[0..3]``, ``u_rear_ring.u_bank[0..3]``
+     - ``u_front_ring.u_bank[0..3].u_sram``, ``u_rear_ring.u_bank[0..3].u_sram``
      - line l in bank l mod 4, word ((l / 4) mod 8) x 32 + beat
    * - fakeram_256x128
      - 16.72 x 84.0
@@ -206,7 +206,7 @@ The twin stacks run in lockstep on one pair. The lanes of a stack compute ``MAC_
      - 1,024
      - 72 ceil(1,024 / L)
 
-T_conv(L) = 9 ceil(512 / L) + 72 ceil(512 / L) + 72 ceil(1024 / L) + F, with a pipeline fill F of 24 cycles in the base revision and 36 in the final revision, which adds the scale stages on the first layer's operands. The sequencer is busy for exactly T_conv cycles after a dispatch. It releases the pair's patch slots exactly 9 ceil(512 / L) + 16 cycles after the dispatch, once the first layer has read them. The FC head runs on one pair while the stacks compute the next, and takes at most T_fc = 420 cycles from the stacks' last feature to its result in the queue entry.
+T_conv(L) = 9 ceil(512 / L) + 72 ceil(512 / L) + 72 ceil(1024 / L) + F, with a pipeline fill F of 24 cycles in the base revision and 36 in the final revision, which adds the scale stages on the first layer's operands. The sequencer is busy for exactly T_conv cycles after a dispatch. It releases the pair's patch slots exactly 9 ceil(512 / L) + 16 cycles after the dispatch, once the first layer has read them. The FC head runs on one pair while the stacks compute the next, and takes at most T_fc = 420 cycles from the stacks' last feature to its result in the queue entry (416 in the RTL).
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@
 // convolution stacks. The FC head's result leaves as a reject word exactly 12,288 cycles after the
 // object's reference cycle.
 module patch_classifier #(
-  parameter int MAC_LANES = 16
+  parameter int MAC_LANES = 12
 ) (
   input  logic clk_core,
   input  logic rst_n,

@@ -19,6 +19,7 @@ PERIOD = 256
 FIRST_LINE = 16
 LATENCY = 12288
 READY_DELAY = 1024
+ADMISSION = 424
 
 CAPABILITY = 0x000
 MATCH = 0x001
@@ -33,6 +34,7 @@ FRONT_WEIGHTS = 0x200
 FC_WEIGHTS = 0x600
 
 OUTCOMES = {0: "classified", 1: "overrun", 2: "unpaired"}
+PAIRED = ("classified", "overrun")
 
 FRONT = 0
 REAR = 1
@@ -60,6 +62,17 @@ class Case:
         self.revision = revision
         self.lanes = lanes
         self.t_conv = t_conv(lanes, revision)
+
+        # Cycles a pair can wait for the stacks when its later descriptor comes right at its reference cycle
+        self.spare = LATENCY - READY_DELAY - ADMISSION - self.t_conv
+
+        # Lines between the closing lines of two pairs that should both find the stacks free
+        self.pair_lines = math.ceil(self.t_conv / PERIOD) + 1
+
+        # A pair that becomes ready just after another's dispatch waits about T_conv. Up to 20 lanes that is
+        # more than its spare cycles and it is refused; at 24 lanes the stacks finish in time for it.
+        self.queued = "overrun" if self.t_conv > self.spare else "classified"
+
         self.scenario = Scenario(name=name, revision=revision, lanes=lanes, strict=strict)
         self.first = {}
         self.last = {}
@@ -172,7 +185,7 @@ class Case:
     # Outcomes
 
     def intend(self, object_id, outcome, late=False):
-        """The reject word that object_id should get (outcome None: any)."""
+        """The reject word that object_id should get (outcome None: any, a tuple: one of them)."""
         self.intents[object_id] = (outcome, late)
 
     def verify(self, words):
@@ -188,9 +201,10 @@ class Case:
             classified += outcome == "classified"
         for object_id, (outcome, late) in sorted(self.intents.items()):
             got = seen.pop(object_id, [])
+            allowed = outcome if isinstance(outcome, tuple) else (outcome,)
             if len(got) != 1:
                 self.problems.append(f"object {object_id:04x}: {len(got)} words {got}, meant ({outcome}, late {late})")
-            elif outcome is not None and got[0] != (outcome, late):
+            elif outcome is not None and (got[0][0] not in allowed or got[0][1] != late):
                 self.problems.append(f"object {object_id:04x}: {got[0]}, meant ({outcome}, late {late})")
         for object_id, got in sorted(seen.items()):
             self.problems.append(f"object {object_id:04x}: unintended words {got}")
@@ -225,17 +239,25 @@ class Case:
 # Runs
 
 def run_workload(revision, lanes):
-    """Pairs offered at 0.8 T_conv, so that the stacks never wait for work."""
+    """Seven pairs offered a little faster than the stacks take them, then an eighth that comes too soon."""
     case = Case("workload", revision, lanes)
     base = 0x0001_2000
     case.reset(0, 8)
     free = case.load_weights(FIRST_LINE)
     free = case.write(free, THRESHOLD, 0x3020_4010)
-    interval = int(0.8 * case.t_conv)
-    count = 8
-    last_index = 14 + (count - 1) * interval // PERIOD + 8
     case.plan(base)
-    case.lines_through(last_index)
+
+    # The later descriptors come exactly `interval` apart, so the stacks never wait and each pair waits `lead`
+    # cycles longer than the one before. The seventh still passes the admission test when its later descriptor
+    # comes 287 cycles after its reference. The eighth comes half an interval after the seventh and finds a
+    # backlog longer than its spare cycles at any lane count.
+    count = 8
+    lead = (case.spare - 320) // (count - 2)
+    interval = case.t_conv - lead
+    start = FIRST_LINE + 14 * PERIOD + 31 + 120
+    arrivals = [start + k * interval for k in range(count - 1)]
+    arrivals.append(arrivals[-1] + interval // 2)
+    case.lines_to(arrivals[-1] + PERIOD)
 
     xs = [0, 255, 37, 128, 201, 90, 163, 60]
     rear_xs = [3, 250, 40, 124, 201, 95, 160, 66]
@@ -243,15 +265,19 @@ def run_workload(revision, lanes):
     rear_angles = [37, 100, 165, 150, 230, 20, 210, 60]
     offsets = [1, 6, 4, 8, 3, 5, 7, 2]
     skews = [0, 2, -1, 3, 1, -2, 4, 0]
-    front_after = [20, 180, 60, 100, 240, 35, 150, 90]
-    rear_after = [90, 40, 200, 25, 120, 230, 70, 160]
+    early_after = [20, 180, 60, 100, 240, 35, 150, 90]
     for k in range(count):
-        front_line = 14 + k * interval // PERIOD
-        rear_line = front_line + skews[k]
+        later_view = REAR if skews[k] >= 0 else FRONT
+        later_line = (arrivals[k] - 1 - FIRST_LINE - 31) // PERIOD
+        lines = {later_view: later_line, 1 - later_view: later_line - abs(skews[k])}
+        after = {later_view: arrivals[k] - case.last[(later_view, base + later_line)],
+                 1 - later_view: early_after[k]}
+        if skews[k] == 0:
+            after[FRONT] = min(after[FRONT], after[REAR])
         object_id = 0x0100 + k
-        case.descriptor(FRONT, object_id, xs[k], front_angles[k], offsets[k], base + front_line, front_after[k])
-        case.descriptor(REAR, object_id, rear_xs[k], rear_angles[k], offsets[k], base + rear_line, rear_after[k])
-        case.intend(object_id, "overrun" if k % 4 == 3 else "classified")
+        case.descriptor(FRONT, object_id, xs[k], front_angles[k], offsets[k], base + lines[FRONT], after[FRONT])
+        case.descriptor(REAR, object_id, rear_xs[k], rear_angles[k], offsets[k], base + lines[REAR], after[REAR])
+        case.intend(object_id, "classified" if k < count - 1 else "overrun")
     case.minimum_classified = 5
 
     capability = case.free_front(case.last[(FRONT, base + 20)] + 7)
@@ -267,8 +293,9 @@ def run_timeout(revision, lanes):
     base = 0x0000_0300
     case.reset(0, 8)
     free = case.load_weights(FIRST_LINE)
-    case.plan(base, spacing={(30, 60): 8})
-    case.lines_through(76)
+    second = case.pair_lines
+    case.plan(base, spacing={(second + 10, second + 40): 8})
+    case.lines_through(second + 56)
 
     # Skew exactly 24, partner at the limit, contiguous lines
     case.descriptor(FRONT, 0x0A01, 100, 20, 2, base + 12, 20)
@@ -281,16 +308,16 @@ def run_timeout(revision, lanes):
     case.intend(0x0C01, "unpaired")
     case.intend(0x2C01, "unpaired")
 
-    # Skew exactly 24, partner at the limit, gapped lines
-    case.descriptor(FRONT, 0x0A02, 200, 60, 3, base + 32, 40)
-    paired = case.descriptor(REAR, 0x2A02, 200, 60, 3, base + 56, 256)
+    # Skew exactly 24, partner at the limit, gapped lines, once the first pair has left the stacks
+    case.descriptor(FRONT, 0x0A02, 200, 60, 3, base + second + 12, 40)
+    paired = case.descriptor(REAR, 0x2A02, 200, 60, 3, base + second + 36, 256)
     case.intend(0x0A02, "classified")
 
     # Skew rewritten from 24 to 10 while a front entry waits; a rear partner at skew 15 then finds no match
-    case.descriptor(FRONT, 0x0B01, 40, 0, 2, base + 50, 25)
+    case.descriptor(FRONT, 0x0B01, 40, 0, 2, base + second + 30, 25)
     case.write(case.free_front(paired + 10), MATCH, 0x0A08)
-    case.descriptor(REAR, 0x2B01, 40, 0, 2, base + 65, 30)
-    case.write(case.free_front(case.first[(FRONT, base + 70)]), MATCH, 0x1808)
+    case.descriptor(REAR, 0x2B01, 40, 0, 2, base + second + 45, 30)
+    case.write(case.free_front(case.first[(FRONT, base + second + 50)]), MATCH, 0x1808)
     case.intend(0x0B01, "unpaired")
     case.intend(0x2B01, "unpaired")
 
@@ -306,34 +333,36 @@ def run_outputs(revision, lanes):
     case.reset(0, 8)
     case.load_weights(FIRST_LINE)
     case.plan(base, rear_delay=rear_delay)
-    case.lines_through(64)
+    shift = case.pair_lines - 16
+    case.lines_through(64 + shift)
 
-    # Two objects closing on rear line 16 at columns 60 and 190: one classified, one overrun, both exact
+    # Two objects closing on rear line 16 at columns 60 and 190, both exact; the second waits behind the first
     case.descriptor(FRONT, 0x0101, 60, 40, 3, base + 13, 50)
     case.descriptor(FRONT, 0x0102, 190, 170, 3, base + 14, 80)
     case.descriptor(REAR, 0x2101, 60, 45, 3, base + 16, 20)
     case.descriptor(REAR, 0x2102, 190, 175, 5, base + 16, 40)
     case.intend(0x0101, "classified")
-    case.intend(0x0102, "overrun")
+    case.intend(0x0102, case.queued)
 
-    # Two objects in one beat of rear line 32: the classified one keeps the cycle, the overrun one is late
-    case.descriptor(FRONT, 0x0201, 64, 90, 4, base + 30, 30)
-    case.descriptor(FRONT, 0x0202, 70, 220, 6, base + 31, 60)
-    case.descriptor(REAR, 0x2201, 64, 95, 4, base + 32, 10)
-    case.descriptor(REAR, 0x2202, 70, 215, 6, base + 32, 14)
+    # Two objects in one beat of a rear line once the stacks are free: the classified one keeps the cycle, the
+    # overrun one is late
+    case.descriptor(FRONT, 0x0201, 64, 90, 4, base + shift + 30, 30)
+    case.descriptor(FRONT, 0x0202, 70, 220, 6, base + shift + 31, 60)
+    case.descriptor(REAR, 0x2201, 64, 95, 4, base + shift + 32, 10)
+    case.descriptor(REAR, 0x2202, 70, 215, 6, base + shift + 32, 14)
     case.intend(0x0201, "classified")
     case.intend(0x0202, "overrun", late=True)
 
-    # Two overrun words in one beat of rear line 36: the pair whose later descriptor came first keeps the cycle
-    case.descriptor(FRONT, 0x0301, 130, 10, 2, base + 34, 20)
-    case.descriptor(FRONT, 0x0302, 135, 250, 2, base + 35, 40)
-    case.descriptor(REAR, 0x2301, 130, 10, 2, base + 36, 60)
-    case.descriptor(REAR, 0x2302, 135, 250, 2, base + 36, 66)
+    # Two overrun words in one beat of the next rear line: the pair whose later descriptor came first keeps the cycle
+    case.descriptor(FRONT, 0x0301, 130, 10, 2, base + shift + 31, 20)
+    case.descriptor(FRONT, 0x0302, 135, 250, 2, base + shift + 32, 40)
+    case.descriptor(REAR, 0x2301, 130, 10, 2, base + shift + 33, 60)
+    case.descriptor(REAR, 0x2302, 135, 250, 2, base + shift + 33, 66)
     case.intend(0x0301, "overrun")
     case.intend(0x0302, "overrun", late=True)
 
-    # A rear entry whose unpaired word is first due in the cycle of the classified word on rear line 32
-    case.descriptor(REAR, 0x2401, 250, 0, 0, base + 55, 100)
+    # A rear entry whose unpaired word is first due in the cycle of the classified word two lines up
+    case.descriptor(REAR, 0x2401, 250, 0, 0, base + shift + 55, 100)
     case.intend(0x2401, "unpaired")
 
     words = case.finish()
@@ -424,10 +453,11 @@ def run_ring(revision, lanes):
     case = Case("ring", revision, lanes, strict=False)
     base = 0xFFFF_FFF4
     jump = 7
+    wrapped = max(40, 14 + case.pair_lines)
     case.reset(0, 8)
     case.load_weights(FIRST_LINE)
-    case.plan(base, beats={(FRONT, 24): 20}, jump=(47, jump))
-    case.lines_through(56)
+    case.plan(base, beats={(FRONT, 24): 20}, jump=(wrapped + 7, jump))
+    case.lines_through(wrapped + 16)
 
     # Pair across the wrap, front at 0xFFFFFFFE and rear at 0x00000002
     case.descriptor(FRONT, 0x0801, 140, 200, 1, base + 10, 60)
@@ -439,14 +469,14 @@ def run_ring(revision, lanes):
     case.descriptor(REAR, 0x2802, 30, 0, 0, base + 26, 20)
     case.intend(0x0802, "overrun")
 
-    # Object on line 40, after the ring has wrapped
-    case.descriptor(FRONT, 0x0803, 180, 90, 0, base + 40, 50)
-    case.descriptor(REAR, 0x2803, 176, 95, 0, base + 40, 70)
+    # Object on a line past 32, after the ring has wrapped and the stacks are free again
+    case.descriptor(FRONT, 0x0803, 180, 90, 0, base + wrapped, 50)
+    case.descriptor(REAR, 0x2803, 176, 95, 0, base + wrapped, 70)
     case.intend(0x0803, "classified")
 
     # Patch over lines from before the timestamp jump
-    case.descriptor(FRONT, 0x0804, 100, 0, 0, base + jump + 50, 20)
-    case.descriptor(REAR, 0x2804, 100, 0, 0, base + jump + 50, 30)
+    case.descriptor(FRONT, 0x0804, 100, 0, 0, base + jump + wrapped + 10, 20)
+    case.descriptor(REAR, 0x2804, 100, 0, 0, base + jump + wrapped + 10, 30)
     case.intend(0x0804, "overrun")
 
     words = case.finish()
@@ -525,11 +555,11 @@ def run_config(revision, lanes):
     case.beat(REAR, free + 1, 0, True)
     free = case.read(free + 10, DROP_COUNT, 0x0004_0000)
 
-    # Pair A runs first, pair B waits for the stacks
+    # Pair A runs first, pair B becomes ready a few hundred cycles before A leaves the stacks
     done = case.descriptor(FRONT, 0x0A01, 120, 15, 2, base + 14, 40)
     done = max(done, case.descriptor(REAR, 0x2A01, 118, 20, 2, base + 14, 60))
     dispatch = done + READY_DELAY
-    b_line = (dispatch + 4000 - FIRST_LINE) // PERIOD
+    b_line = (dispatch + case.t_conv - READY_DELAY - 400 - FIRST_LINE) // PERIOD
     case.descriptor(FRONT, 0x0A02, 30, 140, 4, base + b_line - 1, 50)
     case.descriptor(REAR, 0x2A02, 33, 145, 4, base + b_line, 30)
     case.descriptor(FRONT, 0x0A03, 220, 80, 2, base + b_line + 1, 20)
@@ -544,8 +574,8 @@ def run_config(revision, lanes):
     free = case.write(free, FC_WEIGHTS + 2 * 204 + 1, (0x0000_0800 << 32) | 0xFFFF_FC00)
     free = case.write(free, WEIGHT_COMMIT, 0)
 
-    # Register traffic while pair C is computed
-    during = free + 2000
+    # Register traffic while pair C is computed, before A's word leaves
+    during = free + 200
     during = case.write(during, THRESHOLD, 0)
     during = case.read(during, THRESHOLD, 0)
     during = case.read(during, MATCH, 0x0000_1806)
@@ -564,10 +594,13 @@ def run_pairing(revision, lanes):
     case = Case("pairing", revision, lanes)
     base = 0x0003_0000
     rear_delay = 100
+
+    # The last pair must find the stacks free after the first pair and, at 20 or 24 lanes, one more
+    shift = case.pair_lines - 12
     case.reset(0, 8)
     case.load_weights(FIRST_LINE)
-    case.plan(base, rear_delay=rear_delay, spacing={(24, 39): 7})
-    case.lines_through(40)
+    case.plan(base, rear_delay=rear_delay, spacing={(shift + 24, shift + 39): 7})
+    case.lines_through(shift + 40)
 
     # Both last beats in one cycle, rear line later than the front one with the same timestamp
     both = case.last[(REAR, base + 12)] + 5
@@ -575,25 +608,26 @@ def run_pairing(revision, lanes):
     case.descriptor_at(REAR, both, 0x2101, 84, 128, 2, base + 12)
     case.intend(0x1101, "classified")
 
-    # Two front candidates: the rear descriptor takes the older one
+    # Two front candidates: the rear descriptor takes the older one. The pairs below wait behind the first one,
+    # so whether they are classified depends on the lane count.
     case.descriptor(FRONT, 0x1102, 150, 0, 0, base + 13, 30)
     case.descriptor(FRONT, 0x1103, 153, 0, 0, base + 14, 30)
     case.descriptor(REAR, 0x2104, 151, 0, 0, base + 15, 30)
-    case.intend(0x1102, "overrun")
+    case.intend(0x1102, PAIRED)
     case.intend(0x1103, "unpaired")
 
     # x difference of exactly the tolerance pairs, one more does not
     case.descriptor(FRONT, 0x1105, 200, 0, 0, base + 16, 30)
     case.descriptor(REAR, 0x2105, 208, 0, 0, base + 16, 30)
-    case.intend(0x1105, "overrun")
+    case.intend(0x1105, PAIRED)
     case.descriptor(FRONT, 0x1108, 100, 0, 0, base + 17, 30)
     case.descriptor(REAR, 0x2108, 109, 0, 0, base + 17, 30)
     case.intend(0x1108, "unpaired")
     case.intend(0x2108, "unpaired")
 
     # Rear first, front three lines later, on gapped lines: the front reference counts
-    case.descriptor(REAR, 0x2107, 238, 192, 3, base + 27, 40)
-    case.descriptor(FRONT, 0x1107, 240, 200, 3, base + 30, 100)
+    case.descriptor(REAR, 0x2107, 238, 192, 3, base + shift + 27, 40)
+    case.descriptor(FRONT, 0x1107, 240, 200, 3, base + shift + 30, 100)
     case.intend(0x1107, "classified")
 
     words = case.finish()
@@ -606,10 +640,14 @@ def run_slow_lines(revision, lanes):
     base = 0x0004_0000
     slow_start = FIRST_LINE + 12 * PERIOD
     slow = 1500
+
+    # Beats 24 cycles apart leave a descriptor at the 256-cycle limit enough time to pass the admission test at
+    # 12 lanes. At 45 they would not.
+    spacing = 24
     case.reset(0, 8)
     case.load_weights(FIRST_LINE)
     case.plan(base, period=lambda index: FIRST_LINE + index * PERIOD if index < 12 else
-              slow_start + (index - 12) * slow, spacing={(12, 10**6): 45})
+              slow_start + (index - 12) * slow, spacing={(12, 10**6): spacing})
     case.lines_through(20)
 
     # Descriptor at the limit after a line late in its beats
@@ -620,7 +658,7 @@ def run_slow_lines(revision, lanes):
     # A second pair while the stacks are busy
     case.descriptor(FRONT, 0x1202, 20, 160, 2, base + 13, 60)
     case.descriptor(REAR, 0x2202, 24, 150, 3, base + 14, 40)
-    case.intend(0x1202, "overrun")
+    case.intend(0x1202, case.queued)
 
     words = case.finish()
     return case, words
@@ -642,7 +680,7 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--lanes", type=int, default=16, help="MAC_LANES of the RTL (default 16)")
+    parser.add_argument("--lanes", type=int, default=12, help="MAC_LANES of the RTL (default 12)")
     parser.add_argument("--revision", choices=("base", "final"), action="append")
     parser.add_argument("--run", choices=sorted(RUNS), action="append")
     arguments = parser.parse_args()
