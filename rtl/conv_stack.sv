@@ -75,6 +75,23 @@ module conv_stack #(
   localparam int CHAIN = LANES / DRAIN_UNITS;
   localparam int RING_STEP = LANES % 16;
   localparam int SLOTS = (slot_count(LANES, 8) > slot_count(LANES, 16)) ? slot_count(LANES, 8) : slot_count(LANES, 16);
+  localparam int WIDE_STEP = common_divisor(LANES, 16);
+  localparam int NARROW_STEP = common_divisor(LANES, 8);
+  localparam bit [3:0] ROTATE_MASK = 4'(((WIDE_STEP == 16) ? 0 : 16 - WIDE_STEP) | ((NARROW_STEP == 8) ? 0 : 8 - NARROW_STEP));
+
+  function automatic int common_divisor(input int first, input int second);
+    int a;
+    int b;
+    int t;
+    a = first;
+    b = second;
+    while (b != 0) begin
+      t = a % b;
+      a = b;
+      b = t;
+    end
+    return a;
+  endfunction
 
   // Largest number of output pixels that one tile of lanes can touch
   function automatic int slot_count(input int lanes, input int channels);
@@ -154,32 +171,37 @@ module conv_stack #(
     end
   end
 
-  // Weight rotation and broadcast
-  logic [7:0] weight_byte [16];
+  // Weight rotation and broadcast. A narrow layer repeats its eight channels,
+  // so rotating the doubled low half by the full amount gives the same bytes.
+  // Tiles start at multiples of the lane count, so amount bits below its
+  // common divisor with the channel count are always zero and get no stage.
+  logic [3:0] rotate_amount;
+  logic [127:0] rotated;
   logic [7:0] broadcast [16];
   logic [1:0] lane_slot [LANES];
 
+  assign rotate_amount = ctl_rotate_amount & ROTATE_MASK;
+
   always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      weight_byte[b] = weight_word[8 * b +: 8];
+    rotated = ctl_rotate_wide ? weight_word : {2{weight_word[63:0]}};
+    for (int b = 0; b < 4; b++) begin
+      if (rotate_amount[b]) begin
+        rotated = 128'({rotated, rotated} >> (8 << b));
+      end
     end
   end
 
+  rotate_multiple : assert property (@(posedge clk) disable iff (rst) (ctl_rotate_amount & ~ROTATE_MASK) == 4'd0);
+
   always_ff @(posedge datapath_clk) begin
-    begin
-      for (int j = 0; j < 16; j++) begin
-        if (ctl_rotate_wide) begin
-          broadcast[j] <= weight_byte[4'(ctl_rotate_amount + 4'(j))];
-        end else begin
-          broadcast[j] <= weight_byte[{1'b0, 3'(ctl_rotate_amount[2:0] + 3'(j))}];
-        end
-      end
-      for (int i = 0; i < LANES; i++) begin
-        if (ctl_rotate_wide) begin
-          lane_slot[i] <= 2'((6'(ctl_rotate_amount) + 6'(i)) >> 4);
-        end else begin
-          lane_slot[i] <= 2'((6'(ctl_rotate_amount[2:0]) + 6'(i)) >> 3);
-        end
+    for (int j = 0; j < 16; j++) begin
+      broadcast[j] <= rotated[8 * j +: 8];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      if (ctl_rotate_wide) begin
+        lane_slot[i] <= 2'((6'(rotate_amount) + 6'(i)) >> 4);
+      end else begin
+        lane_slot[i] <= 2'((6'(rotate_amount[2:0]) + 6'(i)) >> 3);
       end
     end
   end
@@ -203,9 +225,14 @@ module conv_stack #(
 
     logic [31:0] entry [4];
 
+    // Without a ring step the entries only ever load
     always_ff @(posedge bias_clk) begin
       for (int k = 0; k < 4; k++) begin
-        entry[k] <= ctl_bias_load ? weight_word[32 * k +: 32] : bias[(4 * g + k + RING_STEP) % 16];
+        if (ctl_bias_load | (RING_STEP == 0)) begin
+          entry[k] <= weight_word[32 * k +: 32];
+        end else begin
+          entry[k] <= bias[(4 * g + k + RING_STEP) % 16];
+        end
       end
     end
 
@@ -247,19 +274,22 @@ module conv_stack #(
   // Operand windows, one per output pixel of the tile
   logic [7:0] window_next [SLOTS][9];
   logic [7:0] window [SLOTS][9];
-  logic [7:0] row_even [17];
-  logic [7:0] row_odd [17];
   logic [7:0] operand [3];
 
-  // Column 16 is the first layer's padding
-  always_comb begin
-    for (int c = 0; c < 16; c++) begin
-      row_even[c] = activation_word[8 * c +: 8];
-      row_odd[c] = activation_word[128 + 8 * c +: 8];
+  // Byte k of the three that a first-layer window takes from a patch row at
+  // output column c. Byte 16 is the padding column.
+  function automatic logic [7:0] row_byte(input logic [127:0] row, input logic [2:0] column, input int k);
+    logic [135:0] padded;
+    logic [7:0] picked;
+    padded = {8'd0, row};
+    picked = 8'd0;
+    for (int c = 0; c < 8; c++) begin
+      if (column == 3'(c)) begin
+        picked = padded[8 * (2 * c + k) +: 8];
+      end
     end
-    row_even[16] = 8'd0;
-    row_odd[16] = 8'd0;
-  end
+    return picked;
+  endfunction
 
 `ifdef PATCH_CLASSIFIER_FINAL
   // Raw pixels with a padding flag; the operand is formed after scaling
@@ -289,11 +319,11 @@ module conv_stack #(
         if (ctl_load_patch) begin
           for (int k = 0; k < 3; k++) begin
             if (ctl_load_top[s]) begin
-              window_fill[s][k] = patch_byte(row_even[5'(2 * ctl_load_column[3 * s +: 3]) + 5'(k)]);
-              window_fill[s][3 + k] = patch_byte(row_odd[5'(2 * ctl_load_column[3 * s +: 3]) + 5'(k)]);
+              window_fill[s][k] = patch_byte(row_byte(activation_word[127:0], ctl_load_column[3 * s +: 3], k));
+              window_fill[s][3 + k] = patch_byte(row_byte(activation_word[255:128], ctl_load_column[3 * s +: 3], k));
             end
             if (ctl_load_bottom[s]) begin
-              window_fill[s][6 + k] = ctl_load_zero ? 8'd0 : patch_byte(row_even[5'(2 * ctl_load_column[3 * s +: 3]) + 5'(k)]);
+              window_fill[s][6 + k] = ctl_load_zero ? 8'd0 : patch_byte(row_byte(activation_word[127:0], ctl_load_column[3 * s +: 3], k));
             end
           end
 `ifndef PATCH_CLASSIFIER_FINAL
@@ -317,18 +347,32 @@ module conv_stack #(
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int k = 0; k < 9; k++) begin
-        if (ctl_load_valid) begin
-          window_next[s][k] <= window_fill[s][k];
-        end
-        if (ctl_window_swap) begin
-          window[s][k] <= window_fill[s][k];
-        end
-      end
-    end
-    if (~ctl_window_swap & ctl_window_shift) begin
+  // Window clocks, so that neither register needs a hold path
+  logic load_clk;
+  logic window_clk;
+
+  clock_gate u_load_gate (
+    .clk(clk),
+    .enable(ctl_enable & ctl_load_valid),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(ctl_enable & (ctl_window_swap | ctl_window_shift)),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    window_next <= window_fill;
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (ctl_window_swap) begin
+      window <= window_fill;
+    end else begin
       for (int s = 0; s < SLOTS; s++) begin
         for (int k = 0; k < 8; k++) begin
           window[s][k] <= window[s][k + 1];
@@ -483,37 +527,55 @@ module conv_stack #(
     );
   end
 
-  // Output words of L1 and L2
+  // Output words of L1 and L2. Each group of staging bytes has its own clock
+  // gate, and the last group goes straight into the write word.
+  localparam int GROUPS = 32 / DRAIN_UNITS;
+
   logic store_narrow;
   logic word_done;
-  logic [6:0] staging [32];
-  logic [6:0] staging_next [32];
+  logic [6:0] staging [32 - DRAIN_UNITS];
+  logic word_clk;
 
   assign store_narrow = ctl_store_valid & (ctl_store_layer != 2'd3);
   assign word_done = store_narrow & (ctl_store_index[4:0] == 5'(32 - DRAIN_UNITS));
 
-  always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      if (store_narrow & (ctl_store_index[4:0] == 5'(b - b % DRAIN_UNITS))) begin
-        staging_next[b] = result[b % DRAIN_UNITS];
-      end else begin
-        staging_next[b] = staging[b];
-      end
+  for (genvar g = 0; g < GROUPS - 1; g++) begin : g_staging
+    logic staging_clk;
+
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(ctl_enable & store_narrow & (ctl_store_index[4:0] == 5'(g * DRAIN_UNITS))),
+      .test_enable(scan_en),
+      .gated_clk(staging_clk)
+    );
+
+    logic [6:0] group_bytes [DRAIN_UNITS];
+
+    always_ff @(posedge staging_clk) begin
+      group_bytes <= result;
+    end
+
+    for (genvar u = 0; u < DRAIN_UNITS; u++) begin : g_byte
+      assign staging[g * DRAIN_UNITS + u] = group_bytes[u];
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(ctl_enable & word_done),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     for (int b = 0; b < 32; b++) begin
-      if (store_narrow) begin
-        staging[b] <= staging_next[b];
-      end
-      if (word_done) begin
-        write_bytes[b] <= staging_next[b];
+      if (b < 32 - DRAIN_UNITS) begin
+        write_bytes[b] <= staging[b];
+      end else begin
+        write_bytes[b] <= result[b % DRAIN_UNITS];
       end
     end
-    if (word_done) begin
-      write_address <= {1'b1, ctl_store_layer == 2'd2, ctl_store_index[8:5]};
-    end
+    write_address <= {1'b1, ctl_store_layer == 2'd2, ctl_store_index[8:5]};
   end
 
   always_ff @(posedge clk) begin
@@ -540,14 +602,21 @@ module conv_stack #(
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (store_wide) begin
-      for (int e = 0; e < 16; e++) begin
-        if (e + DRAIN_UNITS < 16) begin
-          pool[e] <= pool[e + DRAIN_UNITS];
-        end else begin
-          pool[e] <= pool_updated[e + DRAIN_UNITS - 16];
-        end
+  logic pool_clk;
+
+  clock_gate u_pool_gate (
+    .clk(clk),
+    .enable(ctl_enable & store_wide),
+    .test_enable(scan_en),
+    .gated_clk(pool_clk)
+  );
+
+  always_ff @(posedge pool_clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (e + DRAIN_UNITS < 16) begin
+        pool[e] <= pool[e + DRAIN_UNITS];
+      end else begin
+        pool[e] <= pool_updated[e + DRAIN_UNITS - 16];
       end
     end
   end

@@ -186,39 +186,72 @@ module fc_head (
     end
   end
 
-  // Feature register, f = 64 view + 16 region + channel, one clock gate per region
-  logic [7:0] feature [128];
-  logic [7:0] feature_operand;
+  // Feature store: a chain of four regions per view, each region shifting in
+  // at the head of its chain. The hidden layer reads the tail region channel by
+  // channel and then rotates the chain by one region, so the chains are back in
+  // place after each group of eight units. Features are below 128 and are kept
+  // in seven bits.
+  logic [3:0] read_position;
+  logic read_rear;
+  logic front_rotate;
+  logic rear_rotate;
+  logic [6:0] front_region [4][16];
+  logic [6:0] rear_region [4][16];
+  logic [6:0] front_tail;
+  logic [6:0] rear_tail;
+  logic [6:0] feature_operand;
 
-  for (genvar r = 0; r < 8; r++) begin : g_region
-    logic region_clk;
-    logic region_load;
+  assign read_position = 4'(step + 9'd13);
+  assign read_rear = 1'((step - 9'(STEP_HIDDEN_MULTIPLY - 1)) >> 6);
+  assign front_rotate = hidden_multiply & ~read_rear & (read_position == 4'd15);
+  assign rear_rotate = hidden_multiply & read_rear & (read_position == 4'd15);
 
-    assign region_load = (r < 4) ? (front_feature_valid & (front_feature_region == 2'(r % 4)))
-                                 : (rear_feature_valid & (rear_feature_region == 2'(r % 4)));
+  lockstep_regions : assert property (@(posedge clk) disable iff (rst)
+    ~front_feature_valid | (rear_feature_valid & (front_feature_region == rear_feature_region)));
 
-    clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(region_load),
-      .test_enable(scan_en),
-      .gated_clk(region_clk)
-    );
+  features_below_128 : assert property (@(posedge clk) disable iff (rst)
+    ~front_feature_valid | (((front_features | rear_features) & {16{8'h80}}) == '0));
 
-    logic [7:0] region_feature [16];
+  logic front_clk;
+  logic rear_clk;
 
-    always_ff @(posedge region_clk) begin
-      for (int o = 0; o < 16; o++) begin
-        region_feature[o] <= (r < 4) ? front_features[8 * o +: 8] : rear_features[8 * o +: 8];
+  clock_gate u_front_gate (
+    .clk(clk),
+    .enable(front_feature_valid | front_rotate),
+    .test_enable(scan_en),
+    .gated_clk(front_clk)
+  );
+
+  clock_gate u_rear_gate (
+    .clk(clk),
+    .enable(rear_feature_valid | rear_rotate),
+    .test_enable(scan_en),
+    .gated_clk(rear_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    for (int o = 0; o < 16; o++) begin
+      front_region[0][o] <= front_feature_valid ? front_features[8 * o +: 7] : front_region[3][o];
+      for (int r = 1; r < 4; r++) begin
+        front_region[r][o] <= front_region[r - 1][o];
       end
-    end
-
-    for (genvar o = 0; o < 16; o++) begin : g_feature
-      assign feature[16 * r + o] = region_feature[o];
     end
   end
 
+  always_ff @(posedge rear_clk) begin
+    for (int o = 0; o < 16; o++) begin
+      rear_region[0][o] <= rear_feature_valid ? rear_features[8 * o +: 7] : rear_region[3][o];
+      for (int r = 1; r < 4; r++) begin
+        rear_region[r][o] <= rear_region[r - 1][o];
+      end
+    end
+  end
+
+  assign front_tail = front_region[3][read_position];
+  assign rear_tail = rear_region[3][read_position];
+
   always_ff @(posedge head_clk) begin
-    feature_operand <= feature[7'(step - 9'(STEP_HIDDEN_MULTIPLY - 1))];
+    feature_operand <= read_rear ? rear_tail : front_tail;
   end
 
   // Upper weight bytes, used in the second cycle of each word
@@ -230,34 +263,48 @@ module fc_head (
 
   assign class_index = 4'(step - 9'(STEP_CLASS_MULTIPLY - 1));
 
+  logic high_clk;
+
+  clock_gate u_high_gate (
+    .clk(clk),
+    .enable(running & (hidden_multiply | class_multiply) & ~high_half),
+    .test_enable(scan_en),
+    .gated_clk(high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    weight_high <= weight_word[127:64];
+  end
+
   always_ff @(posedge head_clk) begin
-    if ((hidden_multiply | class_multiply) & ~high_half) begin
-      weight_high <= weight_word[127:64];
-    end
     if ((step >= 9'(STEP_CLASS_MULTIPLY - 1)) & (step < 9'(STEP_CLASS_LAST_MULTIPLY))) begin
       class_operand_even <= {1'b0, hidden[{class_index, 1'b0}]};
       class_operand_odd <= {1'b0, hidden[{class_index, 1'b1}]};
     end
   end
 
-  // Lanes: hidden unit 8g + j, or class j mod 4 over hidden units of parity j / 4
-  logic [31:0] accumulator [8];
+  // Lanes: hidden unit 8g + j, or class j mod 4 over hidden units of parity j / 4.
+  // Products of a signed weight and a feature below 128 summed 128 times stay
+  // within 22 bits, so the accumulators are that wide and sign-extended.
+  localparam int WIDTH = 22;
+
+  logic [WIDTH-1:0] accumulator [8];
   logic accumulate_first;
 
   assign accumulate_first = (step == 9'(STEP_HIDDEN_MULTIPLY + 1)) | (step == 9'(STEP_HIDDEN_MULTIPLY + 129))
                             | (step == 9'(STEP_HIDDEN_MULTIPLY + 257)) | (step == 9'(STEP_CLASS_MULTIPLY + 1));
 
   for (genvar j = 0; j < 8; j++) begin : g_lane
-    logic [31:0] lane_accumulator;
+    logic [WIDTH-1:0] lane_accumulator;
 
     assign accumulator[j] = lane_accumulator;
 
-    mac_lane u_lane (
+    mac_lane #(.WIDTH(WIDTH)) u_lane (
       .clk(head_clk),
       .weight(high_half ? weight_high[8 * j +: 8] : weight_word[8 * j +: 8]),
-      .operand(hidden_multiply ? feature_operand : ((j < 4) ? class_operand_even : class_operand_odd)),
+      .operand(hidden_multiply ? {1'b0, feature_operand} : ((j < 4) ? class_operand_even : class_operand_odd)),
       .accumulate_first(accumulate_first),
-      .accumulate_base(32'd0),
+      .accumulate_base('0),
       .accumulator(lane_accumulator)
     );
   end
@@ -265,7 +312,8 @@ module fc_head (
   // Hidden requantization with bias
   logic drain_step;
   logic drain_capture;
-  logic [31:0] chain [7];
+  logic [WIDTH-1:0] chain [7];
+  logic [WIDTH-1:0] drain_value;
   logic [31:0] biased;
   logic [6:0] hidden_result;
   logic [4:0] hidden_index [4];
@@ -273,17 +321,31 @@ module fc_head (
   assign drain_step = drain_tag_valid[1];
   assign drain_capture = drain_step & (drain_tag_lane[1] == 3'd0);
 
-  always_ff @(posedge head_clk) begin
+  logic chain_clk;
+
+  clock_gate u_chain_gate (
+    .clk(clk),
+    .enable(running & drain_step),
+    .test_enable(scan_en),
+    .gated_clk(chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
     if (drain_capture) begin
       for (int k = 0; k < 7; k++) begin
         chain[k] <= accumulator[k + 1];
       end
-    end else if (drain_step) begin
+    end else begin
       for (int k = 0; k < 6; k++) begin
         chain[k] <= chain[k + 1];
       end
     end
-    biased <= (drain_capture ? accumulator[0] : chain[0]) + weight_word[32 * drain_tag_lane[1][1:0] +: 32];
+  end
+
+  assign drain_value = drain_capture ? accumulator[0] : chain[0];
+
+  always_ff @(posedge head_clk) begin
+    biased <= 32'($signed(drain_value)) + weight_word[32 * drain_tag_lane[1][1:0] +: 32];
     hidden_index[0] <= {drain_tag_group[1], drain_tag_lane[1]};
     for (int k = 1; k < 4; k++) begin
       hidden_index[k] <= hidden_index[k - 1];
@@ -308,10 +370,24 @@ module fc_head (
     end
   end
 
-  always_ff @(posedge head_clk) begin
-    if (hidden_valid[4]) begin
-      hidden[hidden_index[3]] <= hidden_result;
+  // One clock gate per hidden unit instead of a write enable on each flop
+  for (genvar n = 0; n < 24; n++) begin : g_hidden
+    logic hidden_clk;
+
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(running & hidden_valid[4] & (hidden_index[3] == 5'(n))),
+      .test_enable(scan_en),
+      .gated_clk(hidden_clk)
+    );
+
+    logic [6:0] unit_value;
+
+    always_ff @(posedge hidden_clk) begin
+      unit_value <= hidden_result;
     end
+
+    assign hidden[n] = unit_value;
   end
 
   // Scores, class and confidence
@@ -329,16 +405,37 @@ module fc_head (
   logic [32:0] margin;
   logic [1:0] confidence_class;
   logic [7:0] confidence;
-  logic [32:0] margin_shifted;
+  logic [7:0] margin_window;
+  logic margin_overflow;
 
-  assign margin_shifted = margin >> confidence_shift;
+  // Any margin bit above the eight kept ones saturates the confidence
+  assign margin_window = 8'(margin >> confidence_shift);
 
-  always_ff @(posedge head_clk) begin
-    if (step == 9'(STEP_SCORE)) begin
-      for (int k = 0; k < 4; k++) begin
-        score[k] <= weight_word[32 * k +: 32] + accumulator[k] + accumulator[k + 4];
+  always_comb begin
+    margin_overflow = 1'b0;
+    for (int k = 8; k < 33; k++) begin
+      if (5'(k - 8) >= confidence_shift) begin
+        margin_overflow = margin_overflow | margin[k];
       end
     end
+  end
+
+  logic score_clk;
+
+  clock_gate u_score_gate (
+    .clk(clk),
+    .enable(step == 9'(STEP_SCORE)),
+    .test_enable(scan_en),
+    .gated_clk(score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      score[k] <= weight_word[32 * k +: 32] + 32'($signed(accumulator[k])) + 32'($signed(accumulator[k + 4]));
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
 
     // Ties go to the lower class
     pair_low_class <= (score[0] >= score[1]) ? 2'd0 : 2'd1;
@@ -362,7 +459,7 @@ module fc_head (
     margin <= 33'(best_score) - 33'(second_score);
 
     confidence_class <= margin_class;
-    confidence <= (margin_shifted > 33'd255) ? 8'd255 : margin_shifted[7:0];
+    confidence <= margin_overflow ? 8'd255 : margin_window;
   end
 
   always_ff @(posedge clk) begin
