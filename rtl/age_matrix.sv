@@ -3,28 +3,21 @@ module age_matrix #(
   parameter int ENTRIES = 32
 ) (
   input  logic clk,
-  input  logic [ENTRIES-1:0] insert_first,
-  input  logic [ENTRIES-1:0] insert_second,
+  input  logic [ENTRIES-1:0] insert,
   output logic [ENTRIES*ENTRIES-1:0] older
 );
 
   // Bit (row, column) with row < column is set when entry row was inserted before
-  // entry column. Two entries inserted together are ordered first, then second.
-  logic [ENTRIES-1:0] inserted;
-
-  assign inserted = insert_first | insert_second;
-
+  // entry column. Two entries inserted together are taken lower index first.
   for (genvar row = 0; row < ENTRIES; row++) begin : g_row
     for (genvar column = 0; column < ENTRIES; column++) begin : g_column
       if (row < column) begin : g_stored
         logic row_first;
 
         always_ff @(posedge clk) begin
-          if (inserted[row] & inserted[column]) begin
-            row_first <= insert_first[row];
-          end else if (inserted[column]) begin
+          if (insert[column]) begin
             row_first <= 1'b1;
-          end else if (inserted[row]) begin
+          end else if (insert[row]) begin
             row_first <= 1'b0;
           end
         end

@@ -1,17 +1,23 @@
-// One reorder queue entry: descriptor fields, pairing state and its own timers
+// One reorder queue entry: descriptor fields, pairing state and its ready timer
 module queue_entry (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
   input  logic [10:0] cycle_low,
   input  logic [15:0] cycle_ahead,
-  input  logic [10:0] trigger_time,
+  input  logic [1:0] watch_slot,
+  input  logic [3:0] watch_timeout,
+  input  logic [3:0] watch_notice,
   input  logic insert,
   input  logic insert_rear,
-  input  logic [69:0] front_insert_bus,
-  input  logic [69:0] rear_insert_bus,
-  input  logic [10:0] ready_time,
-  input  logic [4:0] insert_partner,
+  input  logic [24:0] front_insert_bus,
+  input  logic [24:0] rear_insert_bus,
+  input  logic late_write,
+  input  logic [15:0] late_id,
+  input  logic [15:0] late_reference,
+  input  logic [7:0] late_angle,
+  input  logic [4:0] late_offset,
+  input  logic [10:0] late_ready,
   input  logic [8:0] front_x_low,
   input  logic [8:0] front_x_high,
   input  logic [7:0] front_line_low,
@@ -20,8 +26,6 @@ module queue_entry (
   input  logic [7:0] rear_line_low,
   input  logic [5:0] line_span,
   input  logic pair_as_older,
-  input  logic [4:0] front_lane_entry,
-  input  logic [4:0] rear_lane_entry,
   input  logic pair_info,
   input  logic [15:0] pair_info_id,
   input  logic [15:0] pair_info_deadline,
@@ -63,12 +67,12 @@ module queue_entry (
   output logic [4:0] partner
 );
 
-  // Insert bus: paired, reference, time-out line, line, offset, angle, x, id
-  logic [69:0] insert_bus;
+  // Insert bus: paired, time-out line, line, x
+  logic [24:0] insert_bus;
   logic insert_paired;
 
   assign insert_bus = insert_rear ? rear_insert_bus : front_insert_bus;
-  assign insert_paired = insert_bus[69];
+  assign insert_paired = insert_bus[24];
 
   // Flags
   logic armed;
@@ -78,6 +82,7 @@ module queue_entry (
   logic abandoned;
   logic [7:0] timeout_line;
   logic [10:0] timer;
+  logic slot;
 
   // Matching against the incoming descriptor of the other view
   logic [8:0] lane_x_low;
@@ -95,6 +100,9 @@ module queue_entry (
   logic other_eol_valid;
   logic [7:0] other_eol_line;
   logic [7:0] line_past;
+  logic other_slot;
+  logic [1:0] other_timeout;
+  logic [1:0] other_notice;
   logic timer_hit;
   logic trigger_now;
   logic timeout_now;
@@ -104,10 +112,13 @@ module queue_entry (
   assign other_eol_valid = view ? front_eol_valid : rear_eol_valid;
   assign other_eol_line = view ? front_eol_line : rear_eol_line;
   assign line_past = other_eol_line - timeout_line;
+  assign other_slot = view ? watch_slot[0] : watch_slot[1];
+  assign other_timeout = view ? watch_timeout[1:0] : watch_timeout[3:2];
+  assign other_notice = view ? watch_notice[1:0] : watch_notice[3:2];
   assign timer_hit = timer == cycle_low;
   assign trigger_now = waiting & armed & ~triggered & other_eol_valid & (line_past < 8'd128) & ~pair_as_older;
-  assign timeout_now = waiting & triggered & timer_hit & ~pair_as_older;
-  assign notice_now = valid & timed_out & timer_hit;
+  assign timeout_now = waiting & triggered & other_timeout[slot] & ~pair_as_older;
+  assign notice_now = valid & timed_out & other_notice[slot];
   assign ready_now = leader & timer_hit;
 
   assign waiting = valid & ~paired & ~timed_out;
@@ -188,9 +199,12 @@ module queue_entry (
     end
   end
 
-  // Descriptor fields change only on insertion, so they sit behind the gate
-  // with no load mux. The fields that later events rewrite stay on the free clock.
+  // The fields that matching and the time-out watch need are written on insertion.
+  // The rest come a cycle or two later over the shared late bus, and the queue
+  // forwards them to readers until then.
   logic insert_clk;
+  logic late_clk;
+  logic pair_clk;
 
   clock_gate u_gate (
     .clk(clk),
@@ -199,31 +213,56 @@ module queue_entry (
     .gated_clk(insert_clk)
   );
 
+  clock_gate u_late_gate (
+    .clk(clk),
+    .enable(late_write),
+    .test_enable(scan_en),
+    .gated_clk(late_clk)
+  );
+
+  clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(late_write | pair_info),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
   always_ff @(posedge insert_clk) begin
     view <= insert_rear;
-    x <= insert_bus[23:16];
-    angle <= insert_bus[31:24];
-    offset <= insert_bus[36:32];
-    line <= insert_bus[44:37];
-    timeout_line <= insert_bus[52:45];
+    x <= insert_bus[7:0];
+    line <= insert_bus[15:8];
+    timeout_line <= insert_bus[23:16];
   end
 
-  always_ff @(posedge clk) begin
-    if (insert) begin
-      id <= insert_bus[15:0];
-      time_value <= insert_bus[68:53];
-      timer <= ready_time;
-      partner <= insert_partner;
-    end else if (pair_info) begin
+  always_ff @(posedge late_clk) begin
+    angle <= late_angle;
+    offset <= late_offset;
+    timer <= late_ready;
+  end
+
+  // A pair's ID and deadline replace the leader's own, and win over a late write
+  // in the same cycle
+  always_ff @(posedge pair_clk) begin
+    if (pair_info) begin
       id <= pair_info_id;
       time_value <= pair_info_deadline;
+    end else begin
+      id <= late_id;
+      time_value <= late_reference;
+    end
+  end
+
+  // Only a leader's partner is ever read
+  always_ff @(posedge clk) begin
+    if (pair_info) begin
       partner <= pair_info_partner;
-    end else if (pair_as_older) begin
-      partner <= view ? front_lane_entry : rear_lane_entry;
-    end else if (trigger_now) begin
-      timer <= trigger_time;
-    end else if (timeout_now) begin
-      timer <= cycle_ahead[10:0];
+    end
+  end
+
+  // Time-out slot of the line that triggered us
+  always_ff @(posedge clk) begin
+    if (trigger_now) begin
+      slot <= other_slot;
     end
   end
 

@@ -348,26 +348,85 @@ module reorder_queue #(
   assign front_reference = front_lane_stamp + {11'd0, front_lane_x[7:3]};
   assign rear_reference = rear_lane_stamp + {11'd0, rear_lane_x[7:3]};
 
-  logic [69:0] front_insert_bus;
-  logic [69:0] rear_insert_bus;
+  logic [24:0] front_insert_bus;
+  logic [24:0] rear_insert_bus;
   logic [10:0] ready_time;
   logic [ENTRIES-1:0] pair_as_older;
 
-  assign front_insert_bus = {front_paired | same_cycle_pair, front_reference, front_lane_timeout_line, front_lane_line,
-                             front_lane_offset, front_lane_angle, front_lane_x, front_lane_id};
-  assign rear_insert_bus = {rear_paired, rear_reference, rear_lane_timeout_line, rear_lane_line,
-                            rear_lane_offset, rear_lane_angle, rear_lane_x, rear_lane_id};
+  assign front_insert_bus = {front_paired | same_cycle_pair, front_lane_timeout_line, front_lane_line, front_lane_x};
+  assign rear_insert_bus = {rear_paired, rear_lane_timeout_line, rear_lane_line, rear_lane_x};
   assign ready_time = cycle[10:0] + READY_DELAY;
   assign pair_as_older = (partner_pick & entry_view & {ENTRIES{front_insert}}) | (partner_pick & ~entry_view & {ENTRIES{rear_insert}});
 
+  // The front entry always takes the lower index, which is the order the age
+  // matrix gives two entries inserted together
   age_matrix #(
     .ENTRIES(ENTRIES)
   ) u_age (
     .clk(clk),
-    .insert_first(front_insert_entry),
-    .insert_second(rear_insert_entry),
+    .insert(allocated_now),
     .older(older)
   );
+
+  insert_order : assert property (@(posedge clk) disable iff (rst) ~(front_insert & rear_insert) | (front_lane_entry < rear_lane_entry));
+
+  // Late bus: ID, reference, angle, offset and ready cycle reach the entry in the
+  // cycle after insertion, the rear one of two inserted together a cycle later.
+  // A view inserts at most every other cycle, so the held rear fields never meet
+  // a new insertion.
+  localparam int LATE_BITS = 56;
+
+  logic [LATE_BITS-1:0] front_late_fields;
+  logic [LATE_BITS-1:0] rear_late_fields;
+  logic late_valid;
+  logic [4:0] late_entry;
+  logic [LATE_BITS-1:0] late_fields;
+  logic held_valid;
+  logic [4:0] held_entry;
+  logic [LATE_BITS-1:0] held_fields;
+  logic [ENTRIES-1:0] late_write;
+  logic [15:0] late_id;
+  logic [15:0] late_reference;
+  logic [7:0] late_angle;
+  logic [4:0] late_offset;
+  logic [10:0] late_ready;
+
+  assign front_late_fields = {ready_time, front_lane_offset, front_lane_angle, front_reference, front_lane_id};
+  assign rear_late_fields = {ready_time, rear_lane_offset, rear_lane_angle, rear_reference, rear_lane_id};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      late_valid <= front_insert | rear_insert | held_valid;
+      held_valid <= front_insert & rear_insert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_insert) begin
+      late_entry <= front_lane_entry;
+      late_fields <= front_late_fields;
+    end else if (rear_insert) begin
+      late_entry <= rear_lane_entry;
+      late_fields <= rear_late_fields;
+    end else begin
+      late_entry <= held_entry;
+      late_fields <= held_fields;
+    end
+    held_entry <= rear_lane_entry;
+    held_fields <= rear_late_fields;
+  end
+
+  held_alone : assert property (@(posedge clk) disable iff (rst) ~held_valid | ~(front_insert | rear_insert));
+
+  assign late_write = late_valid ? (ENTRIES'(1) << late_entry) : '0;
+  assign late_id = late_fields[15:0];
+  assign late_reference = late_fields[31:16];
+  assign late_angle = late_fields[39:32];
+  assign late_offset = late_fields[44:40];
+  assign late_ready = late_fields[55:45];
 
   // Drops, the second of two in one cycle is counted in the next
   logic drop_held;
@@ -431,12 +490,22 @@ module reorder_queue #(
 
   assign info_older_select = serve_front ? front_info_older : rear_info_older;
 
+  // A partner inserted in the same or the previous cycle may still have its
+  // fields on the late bus
+  logic older_on_late_bus;
+
+  assign older_on_late_bus = |(info_older_select & late_write);
+
   always_comb begin
     older_reference = '0;
     older_id = '0;
     for (int index = 0; index < ENTRIES; index++) begin
       older_reference = older_reference | ({16{info_older_select[index]}} & entry_time[index]);
       older_id = older_id | ({16{info_older_select[index]}} & entry_id[index]);
+    end
+    if (older_on_late_bus) begin
+      older_reference = late_reference;
+      older_id = late_id;
     end
   end
 
@@ -477,6 +546,57 @@ module reorder_queue #(
   assign pair_id = info_rear ? info_older_id : info_id;
   assign pair_info = info_valid ? (ENTRIES'(1) << info_leader) : '0;
 
+  // Time-out slots, two for each view's end-of-line pulses. A waiting entry that a
+  // pulse triggers keeps the slot number, times out when the slot has counted
+  // TIMEOUT_DELAY cycles and raises its word three cycles later. Line starts are at
+  // least 256 cycles apart, so at most two complete lines of a view end within
+  // the life of a slot.
+  localparam logic [8:0] TIMEOUT_COUNT = 9'(TIMEOUT_DELAY - 11'd1);
+  localparam logic [8:0] NOTICE_COUNT = 9'(TIMEOUT_DELAY + 11'd2);
+
+  logic [1:0] watch_slot;
+  logic [3:0] watch_timeout;
+  logic [3:0] watch_notice;
+  logic eol_valid [2];
+
+  assign eol_valid[0] = front_eol_valid;
+  assign eol_valid[1] = rear_eol_valid;
+
+  for (genvar side = 0; side < 2; side++) begin : g_watch
+    logic [1:0] busy;
+    logic [8:0] count [2];
+
+    assign watch_slot[side] = busy[0];
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic start;
+
+      assign start = eol_valid[side] & (watch_slot[side] == 1'(slot));
+      assign watch_timeout[2*side+slot] = busy[slot] & (count[slot] == TIMEOUT_COUNT);
+      assign watch_notice[2*side+slot] = busy[slot] & (count[slot] == NOTICE_COUNT);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          busy[slot] <= 1'b0;
+        end else if (start) begin
+          busy[slot] <= 1'b1;
+        end else if (watch_notice[2*side+slot]) begin
+          busy[slot] <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (start) begin
+          count[slot] <= '0;
+        end else begin
+          count[slot] <= count[slot] + 9'd1;
+        end
+      end
+    end
+
+    slot_free : assert property (@(posedge clk) disable iff (rst) ~eol_valid[side] | ~(&busy));
+  end
+
   // Control vectors to the entries
   logic [ENTRIES-1:0] job_taken;
   logic [ENTRIES-1:0] dispatch_close;
@@ -492,13 +612,19 @@ module reorder_queue #(
       .scan_en(scan_en),
       .cycle_low(cycle[10:0]),
       .cycle_ahead(cycle_ahead),
-      .trigger_time(cycle[10:0] + TIMEOUT_DELAY),
+      .watch_slot(watch_slot),
+      .watch_timeout(watch_timeout),
+      .watch_notice(watch_notice),
       .insert(front_insert_entry[index] | rear_insert_entry[index]),
       .insert_rear(rear_insert_entry[index]),
       .front_insert_bus(front_insert_bus),
       .rear_insert_bus(rear_insert_bus),
-      .ready_time(ready_time),
-      .insert_partner(rear_lane_entry),
+      .late_write(late_write[index]),
+      .late_id(late_id),
+      .late_reference(late_reference),
+      .late_angle(late_angle),
+      .late_offset(late_offset),
+      .late_ready(late_ready),
       .front_x_low(front_x_low),
       .front_x_high(front_x_high),
       .front_line_low(front_line_low),
@@ -507,8 +633,6 @@ module reorder_queue #(
       .rear_line_low(rear_line_low),
       .line_span(line_span),
       .pair_as_older(pair_as_older[index]),
-      .front_lane_entry(front_lane_entry),
-      .rear_lane_entry(rear_lane_entry),
       .pair_info(pair_info[index]),
       .pair_info_id(pair_id),
       .pair_info_deadline(pair_deadline),
@@ -799,6 +923,14 @@ module reorder_queue #(
       rear_job_angle = rear_job_angle | ({8{view_job_choice[1][index]}} & entry_angle[index]);
       rear_job_offset = rear_job_offset | ({5{view_job_choice[1][index]}} & entry_offset[index]);
       rear_job_line = rear_job_line | ({8{view_job_choice[1][index]}} & entry_line[index]);
+    end
+    if (|(view_job_choice[0] & late_write)) begin
+      front_job_angle = late_angle;
+      front_job_offset = late_offset;
+    end
+    if (|(view_job_choice[1] & late_write)) begin
+      rear_job_angle = late_angle;
+      rear_job_offset = late_offset;
     end
   end
 
