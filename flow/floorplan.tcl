@@ -13,11 +13,10 @@ read_verilog $stage_dir/synth/1_synth.v
 link_design patch_classifier
 
 # Outline
-# A 3:2 die of 213.3 x 142.2 um with the core 1.08 um (four rows) inside it.
-# The core holds 12,943 um2 of macros and the final revision's cells at 54%.
+source $flow_dir/floorplan_plan.tcl
 initialize_floorplan -site asap7sc7p5t \
-  -die_area {0 0 213.3 142.2} \
-  -core_area {1.08 1.08 212.22 141.12}
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
@@ -28,27 +27,7 @@ set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 puts "core $core_x0 $core_y0 $core_x1 $core_y1"
 
-# Macro placement
-# Each row: instance path, edge, x from the core's west edge (or east for
-# flush with the east edge), orientation. Pins are on the west edge in R0,
-# so MY and R180 face them east.
-# Front ring: F0 and F1 face each other across a 15 um channel, as do F2 and F3.
-# The rear ring row is the mirror image of the front one about the x axis.
-set macro_table {
-  {u_front_ring.u_bank[0].u_macro      north 0.0    MY}
-  {u_front_ring.u_bank[1].u_macro      north 31.72  R0}
-  {u_front_ring.u_bank[2].u_macro      north 48.44  MY}
-  {u_front_ring.u_bank[3].u_macro      north 80.16  R0}
-  {u_rear_ring.u_bank[0].u_macro       south 0.0    R180}
-  {u_rear_ring.u_bank[1].u_macro       south 31.72  MX}
-  {u_rear_ring.u_bank[2].u_macro       south 48.44  R180}
-  {u_rear_ring.u_bank[3].u_macro       south 80.16  MX}
-  {u_front_stack.u_activations.u_macro north 96.88  MY}
-  {u_front_stack.u_weights.u_macro     north 160.0  R0}
-  {u_rear_stack.u_weights.u_macro      south 113.0  MY}
-  {u_rear_stack.u_activations.u_macro  south east   R0}
-  {u_fc_head.u_weights.u_macro         north east   R0}
-}
+# Macro placement, by the plan's macro table
 
 # Hierarchy separators and escapes differ between flat and hierarchical
 # netlists, so macros are matched on their path with both normalized.
@@ -59,16 +38,16 @@ foreach inst [$block getInsts] {
     dict set macros $path $inst
   }
 }
-if {[dict size $macros] != [llength $macro_table]} {
-  error "found [dict size $macros] macros, the floorplan places [llength $macro_table]"
+if {[dict size $macros] != [llength $macro_plan]} {
+  error "found [dict size $macros] macros, the floorplan places [llength $macro_plan]"
 }
 
 set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
 set m4_offset [lindex $m4_tracks 0]
 set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_offset}]
 
-foreach row $macro_table {
-  lassign $row path edge x orientation
+foreach row $macro_plan {
+  lassign $row path reference x edge orientation
   if {![dict exists $macros $path]} {
     error "no macro at $path"
   }
@@ -76,8 +55,8 @@ foreach row $macro_table {
   set master [$inst getMaster]
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
-  if {$x eq "east"} {
-    set x [expr {$core_x1 - $width}]
+  if {$reference eq "east"} {
+    set x [expr {$core_x1 - $x - $width}]
   } else {
     set x [expr {$core_x0 + $x}]
   }
@@ -112,12 +91,12 @@ foreach row $macro_table {
 # Two 15 um channels per ring row carry the pins of both macros that face
 # into them. Global placement keeps logic out of them so that the pin escapes
 # stay open, while the repair buffers that the pins need may still go there.
-foreach channel {{16.72 31.72} {65.16 80.16}} {
+foreach channel $ring_channels {
   lassign $channel x0 x1
   set x0 [expr {$core_x0 + $x0}]
   set x1 [expr {$core_x0 + $x1}]
-  set south_top [expr {$core_y0 + 42.0}]
-  set north_bottom [expr {$core_y1 - 42.0}]
+  set south_top [expr {$core_y0 + $ring_height}]
+  set north_bottom [expr {$core_y1 - $ring_height}]
   foreach span [list [list $core_y0 $south_top] [list $north_bottom $core_y1]] {
     lassign $span y0 y1
     set blockage [odb::dbBlockage_create $block \

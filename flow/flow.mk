@@ -63,7 +63,7 @@ $(STAGE_DIR)/synth/1_synth.v: $(STAGE_DIR)/synth.hash
 # Own stages in OpenROAD
 OPENROAD_RUN = cd $(STAGE_DIR) && $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
-FLOORPLAN_INPUTS = $(STAGE_DIR)/synth/1_synth.v $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pin_order.tcl
+FLOORPLAN_INPUTS = $(STAGE_DIR)/synth/1_synth.v $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan_plan.tcl $(FLOW_DIR)/pin_order.tcl
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),$(STAGE_SETTINGS)))
 $(STAGE_DIR)/floorplan.odb: $(STAGE_DIR)/floorplan.hash
 	$(OPENROAD_RUN) -log floorplan.log $(FLOW_DIR)/floorplan.tcl

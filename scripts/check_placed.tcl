@@ -59,7 +59,7 @@ foreach inst $cells {
 }
 
 if {[info exists ::env(CHECK_FAULT)]} {
-  set turned [dict get $macros u_front_ring.u_bank\[1\].u_macro]
+  set turned [dict get $macros u_front_ring.u_bank\[1\].u_sram.u_macro]
   lassign [$turned getLocation] x y
   $turned setPlacementStatus PLACED
   $turned setOrient MY
@@ -71,23 +71,10 @@ if {[info exists ::env(CHECK_FAULT)]} {
   puts "fault: u_front_ring.u_bank\[1\] turned to MY, u_rear_stack.u_activations moved 20 um west"
 }
 
-# Plan's macro table
-# Core coordinates in um: west edge, edge of the core it sits on, orientation.
-set macro_plan {
-  {u_front_ring.u_bank[0].u_macro      0.0    north MY}
-  {u_front_ring.u_bank[1].u_macro      31.72  north R0}
-  {u_front_ring.u_bank[2].u_macro      48.44  north MY}
-  {u_front_ring.u_bank[3].u_macro      80.16  north R0}
-  {u_rear_ring.u_bank[0].u_macro       0.0    south R180}
-  {u_rear_ring.u_bank[1].u_macro       31.72  south MX}
-  {u_rear_ring.u_bank[2].u_macro       48.44  south R180}
-  {u_rear_ring.u_bank[3].u_macro       80.16  south MX}
-  {u_front_stack.u_activations.u_macro 96.88  north MY}
-  {u_front_stack.u_weights.u_macro     160.0  north R0}
-  {u_rear_stack.u_weights.u_macro      113.0  south MY}
-  {u_rear_stack.u_activations.u_macro  east   south R0}
-  {u_fc_head.u_weights.u_macro         east   north R0}
-}
+# Plan's macro table, outline and regions
+source $project_root/flow/floorplan_plan.tcl
+result [expr {abs([lindex $die 2] - $die_width) < 1e-3 && abs([lindex $die 3] - $die_height) < 1e-3}] outline \
+  [format "die %.3f x %.3f um, plan %.3f x %.3f (3:2)" [lindex $die 2] [lindex $die 3] $die_width $die_height]
 result [expr {[dict size $macros] == [llength $macro_plan]}] macro_count "[dict size $macros] of [llength $macro_plan]"
 
 # Macros sit within one M4 pitch of their core edge, on the plan's column
@@ -95,7 +82,7 @@ result [expr {[dict size $macros] == [llength $macro_plan]}] macro_count "[dict 
 set flush_tolerance 0.05
 set macro_boxes {}
 foreach row $macro_plan {
-  lassign $row path x edge orientation
+  lassign $row path reference x edge orientation
   if {![dict exists $macros $path]} {
     result 0 position "$path missing"
     continue
@@ -104,9 +91,9 @@ foreach row $macro_plan {
   set box [box_of [$inst getBBox]]
   dict set macro_boxes $path $box
   lassign $box x0 y0 x1 y1
-  if {$x eq "east"} {
-    set x_error [expr {abs($core_x1 - $x1)}]
-    set x_limit $flush_tolerance
+  if {$reference eq "east"} {
+    set x_error [expr {abs($core_x1 - $x - $x1)}]
+    set x_limit [expr {$x == 0.0 ? $flush_tolerance : 0.5}]
   } else {
     set x_error [expr {abs($core_x0 + $x - $x0)}]
     set x_limit 0.5
@@ -206,12 +193,6 @@ result [expr {$slvt_share <= 35.0}] slvt [format "%.1f%% of %d cells (at most 35
 # Regions of the plan's region table in core coordinates, each a list of
 # boxes. Density is cell area over the free area that the macros leave.
 set density_limit 75.0
-set regions {
-  west_band   {{0 42 97 98} {97 0 113 93}}
-  front_lanes {{130 56 160 140} {113 84 130 93}}
-  rear_lanes  {{130 0 177 56}}
-  fc_head     {{177 47 193 140} {193 47 210 56}}
-}
 dict for {region boxes} $regions {
   set free 0.0
   set used 0.0
