@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: cases model-test bench mutants coverage early ci signoff clean-signoff
+.PHONY: cases model-test bench mutants coverage early ci ci-flow
 
 # Reference model and the cases it writes
 model-test:
@@ -33,4 +33,10 @@ early: place
 	signoff run $(SIGNOFF_CFG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) \
 	  --early build/$(REVISION)/place.odb --out build/signoff/early-$(REVISION)
 
-ci: model-test bench mutants early check-placed check-placed-fault
+# Continuous integration: the source checks, then the mutants beside the
+# base revision's flow through placement and its checks
+ci: model-test bench
+	$(MAKE) -j2 mutants ci-flow
+
+ci-flow:
+	$(MAKE) REVISION=base early check-placed check-placed-fault

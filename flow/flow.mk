@@ -20,7 +20,7 @@ export PROJECT_ROOT REVISION STAGE_DIR FLOW_DIR FLOW_THREADS
 export FLOW_DONT_USE
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: synth floorplan scan pdn place check-placed check-placed-fault FORCE
+.PHONY: synth floorplan scan pdn place check-placed check-placed-fault image FORCE
 FORCE:
 
 synth: $(STAGE_DIR)/synth/1_synth.v
@@ -98,3 +98,9 @@ check-placed-fault: $(STAGE_DIR)/place.odb
 	grep -q "FAIL clearance u_front_ring.u_bank\[1\]" $(STAGE_DIR)/check_placed_fault.log
 	grep -q "FAIL position u_rear_stack.u_activations" $(STAGE_DIR)/check_placed_fault.log
 	@echo "check-placed-fault: the check failed the bad floorplan as expected"
+
+# Layout picture of the placed database
+image: $(STAGE_DIR)/place.odb
+	cd $(STAGE_DIR) && IMAGE_DB=place.odb IMAGE_PNG=place.png IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_EXE) -exit -no_init -no_splash -log image.log $(FLOW_DIR)/layout_image.tcl
+	test -s $(STAGE_DIR)/place.png
