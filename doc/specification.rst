@@ -309,7 +309,11 @@ Inside the block all timing is on one free-running 16-bit cycle count, ``cycle``
 Floorplan
 ---------
 
-The outline, macro placement and region budgets follow the plan's floorplan. The core is about 210 x 140 um, a 3:2 rectangle with the long side from west to east. The front ring macros form a row along the north edge from x = 0 to 97 um and the rear ring macros the mirrored row along the south edge, each pair of macros facing across a 15 um channel. Each stack's weight and activation memories face each other across its lanes, and the FC weights sit flush with the east edge next to the reject pins. Every macro pin face has at least 14 um of open core in front of it. The measured utilization, the final outline and its derivation are recorded with the runs that produce them.
+The macros follow the plan's arrangement. The front ring macros form a row along the north edge from x = 0 to 97 um and the rear ring macros the mirrored row along the south edge, each pair facing across a 15 um channel that carries both pin faces. The front activations abut the last front ring macro, and the rear weights sit below them at x = 113 um. The rear activations and the FC weights sit flush with the east edge, and the front weights stand 40 um west of the FC weights, which leaves the FC head its pocket next to the reject pins. Each stack's weight and activation memories face each other across its lanes. Every macro pin face has at least 14 um of open core in front of it, and rows are cut 2 um around every macro.
+
+The outline is sized from the synthesized cells of the final revision (commit 01fe853): about 15,300 um² of cells, plus about 20% for scan flops, repair buffers and taps, is about 18,400 um², which at 54% needs 34,000 um² of free core. With 12,943 um² of macros, a 3:2 core of 652 rows of 0.27 um is 265.14 x 176.04 um, and the die with a 1.08 um margin is 267.3 x 178.2 um. At placement the final revision measured 50.6% and the base 48.0% (run record First placement). The outline is proposed, not frozen: it is fixed with the RTL freeze.
+
+The west pins run from south to north as rear pixels (just north of the rear ring row), rear descriptors and front descriptors (around the middle), and front pixels (just south of the front ring row). The reject pins are on the east edge between the rear activations and the FC weights, and ``clk_core`` is at the centre of the south edge with the reset and scan pins east of it. The flow's floorplan plan holds the exact positions.
 
 Power
 -----

@@ -1,0 +1,80 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ps at the slow corner (setup) and the fast corner (hold), before the clock tree, with estimated parasitics. Utilization is standard-cell area over the core less the macros. Cell counts are those of the ORFS synthesis report. The commit is the one whose files the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Revision
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - synthesis at 16 lanes
+     - 098a730
+     - base
+     - synthesis
+     - 149,159
+     -
+     -
+     -
+     -
+     -
+     - 30,778 with macros
+     - Synthesis and sizing
+   * - synthesis at 12 lanes
+     - 01fe853
+     - base
+     - synthesis
+     - 115,224
+     -
+     -
+     -
+     -
+     -
+     - 27,264 with macros
+     - Synthesis and sizing
+   * - synthesis at 12 lanes
+     - 01fe853
+     - final
+     - synthesis
+     - 120,753
+     -
+     -
+     -
+     -
+     -
+     - 27,960 with macros
+     - Synthesis and sizing
+   * - first placement
+     - 0833ab7
+     - base
+     - detailed placement
+     - 116,055
+     - -5.5
+     - -56.0
+     - -11.0
+     - not routed
+     - not routed
+     - 16,193 cells, 48.0%
+     - First placement
+   * - first placement
+     - 0833ab7
+     - final
+     - detailed placement
+     - 123,006
+     - -64.3
+     - -395.7
+     - -12.0
+     - not routed
+     - not routed
+     - 17,078 cells, 50.6%
+     - First placement
