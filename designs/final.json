@@ -59,7 +59,8 @@
       "+test=ring",
       "+test=config",
       "+test=queue",
-      "+test=slow_lines"
+      "+test=slow_lines",
+      "+test=entries"
     ],
     "defines": [
       "PATCH_CLASSIFIER_FINAL"

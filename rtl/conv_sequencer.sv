@@ -1,4 +1,5 @@
 // Sequencer for both convolution stacks, which run in lockstep on one pair.
+// The dispatch is registered, so the first reads go out in the cycle after it.
 // An issue stage walks layers, tiles and kernel taps and reads one weight word a
 // cycle. The token of each read travels down a short delay line that times the
 // rotation, multiply, accumulate and drain controls, and the operand refills for
@@ -88,55 +89,58 @@ module conv_sequencer #(
     return (channels - a + lanes - 1) / channels + 1;
   endfunction
 
-  // Dispatch
+  // Dispatch. The admission test settles late in the queue's cycle, so the pair
+  // is only registered here and the stacks start one cycle later. The busy and
+  // release counts still run from the dispatch cycle.
   logic start;
   logic busy;
   logic [13:0] elapsed;
 
   assign seq_ready = ~busy;
-  assign start = disp_valid & ~busy & ~weights_abort;
   assign ctl_start = start;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy <= 1'b0;
-      elapsed <= '0;
-      seq_release <= 1'b0;
-    end else if (weights_abort) begin
-      busy <= 1'b0;
-      seq_release <= 1'b0;
-    end else if (start) begin
-      busy <= 1'b1;
-      elapsed <= 14'd1;
-      seq_release <= 1'b0;
-    end else if (busy) begin
-      elapsed <= elapsed + 14'd1;
-      seq_release <= (elapsed == 14'(RELEASE_CYCLE - 1));
-      if (elapsed == 14'(CONV_CYCLES - 1)) begin
-        busy <= 1'b0;
-      end
-    end else begin
-      seq_release <= 1'b0;
-    end
-  end
-
   assign ctl_enable = busy;
 
-  logic [1:0] front_slot;
-  logic [1:0] rear_slot;
-  logic [4:0] entry;
+  dispatch_when_ready : assert property (@(posedge clk) disable iff (rst) ~(disp_valid & busy));
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      front_slot <= disp_front_slot;
-      rear_slot <= disp_rear_slot;
-      entry <= disp_entry;
+    if (rst | weights_abort) begin
+      start <= 1'b0;
+    end else begin
+      start <= disp_valid;
     end
   end
 
-  assign ctl_front_slot = start ? disp_front_slot : front_slot;
-  assign ctl_rear_slot = start ? disp_rear_slot : rear_slot;
-  assign head_entry = entry;
+  // The count rests at 1 while idle, so the dispatch only has to set busy
+  always_ff @(posedge clk) begin
+    if (rst | weights_abort | ~busy) begin
+      elapsed <= 14'd1;
+    end else begin
+      elapsed <= elapsed + 14'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | weights_abort) begin
+      busy <= 1'b0;
+      seq_release <= 1'b0;
+    end else begin
+      seq_release <= elapsed == 14'(RELEASE_CYCLE - 1);
+      if (disp_valid) begin
+        busy <= 1'b1;
+      end else if (elapsed == 14'(CONV_CYCLES - 1)) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // The pair's slots and entry follow the queue while idle and hold from the dispatch on
+  always_ff @(posedge clk) begin
+    if (~busy) begin
+      ctl_front_slot <= disp_front_slot;
+      ctl_rear_slot <= disp_rear_slot;
+      head_entry <= disp_entry;
+    end
+  end
 
   // Weight read stream: bias words, then taps, layer by layer
   typedef enum logic [2:0] {
@@ -392,7 +396,8 @@ module conv_sequencer #(
     end
   end
 
-  // Store stage, after the three requantization stages
+  // Store stage, after the three requantization stages. The head starts in the
+  // last store cycle, because the stacks pass the pool sums on as they are written.
   logic [3:1] store_valid;
   logic [9:0] store_index [1:3];
   logic [1:0] store_layer [1:3];
@@ -403,7 +408,7 @@ module conv_sequencer #(
       head_start <= 1'b0;
     end else begin
       store_valid <= {store_valid[2:1], drain_valid};
-      head_start <= store_valid[3] & (store_layer[3] == 2'd3) & (store_index[3] == 10'(1024 - DRAIN_UNITS));
+      head_start <= store_valid[2] & (store_layer[2] == 2'd3) & (store_index[2] == 10'(1024 - DRAIN_UNITS));
     end
     store_index[1] <= drain_index;
     store_layer[1] <= ctl_drain_layer;
@@ -444,7 +449,7 @@ module conv_sequencer #(
     end
   end
 
-  // The first tile's refills come from dispatch: word 0 at once, word 1 two cycles later
+  // The first tile's refills come from the start: word 0 at once, word 1 two cycles later
   always_ff @(posedge clk) begin
     if (rst | weights_abort) begin
       prologue <= '0;

@@ -591,6 +591,7 @@ module conv_stack #(
   logic restart;
   logic [10:0] pool [16];
   logic [10:0] pool_updated [DRAIN_UNITS];
+  logic [10:0] pool_next [16];
 
   assign store_wide = ctl_store_valid & (ctl_store_layer == 2'd3);
   assign restart = ctl_store_index[7:4] == 4'd0;
@@ -611,30 +612,29 @@ module conv_stack #(
     .gated_clk(pool_clk)
   );
 
-  always_ff @(posedge pool_clk) begin
+  always_comb begin
     for (int e = 0; e < 16; e++) begin
       if (e + DRAIN_UNITS < 16) begin
-        pool[e] <= pool[e + DRAIN_UNITS];
+        pool_next[e] = pool[e + DRAIN_UNITS];
       end else begin
-        pool[e] <= pool_updated[e + DRAIN_UNITS - 16];
+        pool_next[e] = pool_updated[e + DRAIN_UNITS - 16];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      feature_valid <= 1'b0;
-    end else begin
-      feature_valid <= store_wide & (ctl_store_index[7:0] == 8'(256 - DRAIN_UNITS));
-    end
-    if (store_wide) begin
-      feature_region <= ctl_store_index[9:8];
-    end
+  always_ff @(posedge pool_clk) begin
+    pool <= pool_next;
   end
+
+  // A region goes to the head in its last store cycle, straight from the sums
+  // being written. This wins back the cycle that the registered dispatch costs,
+  // which the base revision has no room for at 16 and 18 lanes.
+  assign feature_valid = store_wide & (ctl_store_index[7:0] == 8'(256 - DRAIN_UNITS));
+  assign feature_region = ctl_store_index[9:8];
 
   always_comb begin
     for (int o = 0; o < 16; o++) begin
-      features[8 * o +: 8] = {1'b0, pool[o][10:4]};
+      features[8 * o +: 8] = {1'b0, pool_next[o][10:4]};
     end
   end
 

@@ -103,10 +103,11 @@ class Case:
         self.last[(view, timestamp)] = cycle + (min(beats, 32) - 1) * spacing
 
     def plan(self, timestamp_base, period=PERIOD, start=FIRST_LINE, rear_delay=0, spacing=None, beats=None,
-             jump=None):
-        """Lines of both views: line k starts at start + k * period (the rear one rear_delay later)."""
+             jump=None, front_delay=None):
+        """Lines of both views: line k starts at start + k * period (the rear one rear_delay later, the front one
+        front_delay(k) later)."""
         self.line_plan = dict(timestamp_base=timestamp_base, period=period, start=start, rear_delay=rear_delay,
-                              spacing=spacing or {}, beats=beats or {}, jump=jump)
+                              spacing=spacing or {}, beats=beats or {}, jump=jump, front_delay=front_delay)
         self.next_index = 0
 
     def plan_start(self, index):
@@ -130,7 +131,10 @@ class Case:
             k = self.next_index
             spacing = next((value for (low, high), value in plan["spacing"].items() if low <= k <= high), 1)
             for view in (FRONT, REAR):
-                cycle = self.plan_start(k) + (plan["rear_delay"] if view == REAR else 0)
+                if view == REAR:
+                    cycle = self.plan_start(k) + plan["rear_delay"]
+                else:
+                    cycle = self.plan_start(k) + (plan["front_delay"](k) if plan["front_delay"] else 0)
                 self.line(view, cycle, self.plan_timestamp(k), spacing=spacing,
                           beats=plan["beats"].get((view, k), 32))
             self.next_index += 1
@@ -664,6 +668,77 @@ def run_slow_lines(revision, lanes):
     return case, words
 
 
+def run_entries(revision, lanes):
+    """Traffic through every queue entry in both views, with each object's entry known."""
+    case = Case("entries", revision, lanes)
+    base = 0x0006_0000
+    front_phase = 24
+    rear_phase = front_phase + 49
+    lag = 20
+    case.reset(0, 8)
+    free = case.load_weights(FIRST_LINE)
+    case.write(free, MATCH, 0x0002)
+    case.plan(base, front_delay=lambda index: lag if index >= rear_phase else 0)
+    case.lines_through(rear_phase + 2)
+
+    # A front descriptor takes the lowest free entry and a rear one the highest. At a skew of 0 an unpaired
+    # object times out on the other view's next line, so the unpaired ones of each phase time out together and
+    # leave in insertion order.
+    serial = iter(range(1, 100))
+
+    def next_id():
+        return 0x9E37 * next(serial) & 0xFFFF
+
+    # Fronts in entries 0 to 25, then rears in 31 down to 26. The rears in 27 and 26 pair with the fronts in 9
+    # and 20, so those two wait for a patch together, and the first pair is classified.
+    line = base + front_phase
+    start = case.last[(FRONT, line)] + 1
+    xs = [3 + 9 * (11 * k % 26) for k in range(26)]
+    fronts = []
+    for entry in range(26):
+        fronts.append(next_id())
+        angle = 128 if entry == 9 else 37 * entry % 256
+        case.descriptor_at(FRONT, start + 2 * entry, fronts[-1], xs[entry], angle, 5 * entry % 17, line)
+        case.intend(fronts[-1], "unpaired")
+    case.intend(fronts[9], "classified")
+    case.intend(fronts[20], "overrun")
+    rears = [(240, 0, 11), (245, 50, 3), (250, 100, 14), (255, 150, 6), (xs[9] + 1, 192, 7), (xs[20] - 2, 96, 2)]
+    for k, (x, angle, offset) in enumerate(rears):
+        object_id = next_id()
+        case.descriptor_at(REAR, start + 52 + 2 * k, object_id, x, angle, offset, line)
+        if k < 4:
+            case.intend(object_id, "unpaired")
+
+    # Rears in entries 31 down to 4 once the queue is empty again, and a front in entry 0 that pairs with the
+    # rear in entry 9. The front line ends one cycle after the last beat of the rear in entry 24, which is too
+    # early for that entry to see, so it times out a line later than the rears before it.
+    line = base + rear_phase
+    start = case.last[(REAR, line)] + 4
+    if case.last[(FRONT, line)] != start + 16:
+        raise ValueError("entries: the front line must end one cycle after the descriptor of entry 24")
+    xs = [4 + 9 * (3 * k % 28) for k in range(28)]
+    for k in range(28):
+        entry = 31 - k
+        object_id = next_id()
+        angle = 64 if entry == 9 else (91 * k + 13) % 256
+        case.descriptor_at(REAR, start + 2 * k, object_id, xs[k], angle, (3 * k + 1) % 23, line)
+        if entry != 9:
+            case.intend(object_id, "unpaired")
+    front = next_id()
+    case.descriptor_at(FRONT, start + 48, front, xs[22] + 2, 64, 9, line)
+    case.intend(front, "classified")
+
+    # One packet of each view with an idle cycle between its beats
+    for view, cycle, x in ((FRONT, start + 52, 144), (REAR, start + 56, 2)):
+        object_id = next_id()
+        case.beat(view, cycle, object_id | x << 16 | 20 << 24 | 4 << 32, False)
+        case.beat(view, cycle + 2, line, True)
+        case.intend(object_id, "unpaired")
+
+    words = case.finish()
+    return case, words
+
+
 RUNS = {
     "workload": run_workload,
     "timeout": run_timeout,
@@ -675,6 +750,7 @@ RUNS = {
     "config": run_config,
     "pairing": run_pairing,
     "slow_lines": run_slow_lines,
+    "entries": run_entries,
 }
 
 
