@@ -78,3 +78,27 @@ One row per run that decided something. Slack is in ps at the slow corner (setup
      - not routed
      - 17,078 cells, 50.6%
      - First placement
+   * - placement with the dispatch registered
+     - 7c75ad4
+     - base
+     - detailed placement
+     - 114,992
+     - -1.7
+     - -1.7
+     - -10.1
+     - not routed
+     - not routed
+     - 16,115 cells, 47.8%
+     - Dispatch register
+   * - placement with the dispatch registered
+     - 7c75ad4
+     - final
+     - detailed placement
+     - 121,471
+     - -2.8
+     - -13.1
+     - -10.6
+     - not routed
+     - not routed
+     - 16,939 cells, 50.2%
+     - Dispatch register
