@@ -6,7 +6,7 @@
 # it. The core height is a whole number of 0.27 um rows. The specification
 # derives the size from the measured cell areas.
 set core_inset 1.08
-set core_rows 652
+set core_rows 636
 set core_height [expr {$core_rows * 0.27}]
 set die_height [expr {$core_height + 2 * $core_inset}]
 set die_width [expr {1.5 * $die_height}]

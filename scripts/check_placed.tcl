@@ -184,8 +184,16 @@ foreach inst $cells {
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-result [expr {$utilization <= 54.0}] utilization [format "%.1f%% (cells and taps %.0f um2, core %.0f um2, macros %.0f um2; at most 54%%)" \
-  $utilization $cell_area $core_area $macro_area]
+# The outline puts the final revision at 54% and the base near 50%.
+if {$::env(REVISION) eq "final"} {
+  set utilization_band {53.0 55.0}
+} else {
+  set utilization_band {49.0 53.0}
+}
+lassign $utilization_band utilization_low utilization_high
+result [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] utilization \
+  [format "%.1f%% (cells and taps %.0f um2, core %.0f um2, macros %.0f um2; %.0f%% to %.0f%%)" \
+  $utilization $cell_area $core_area $macro_area $utilization_low $utilization_high]
 set slvt_share [expr {100.0 * $slvt_count / max($cell_count, 1)}]
 result [expr {$slvt_share <= 35.0}] slvt [format "%.1f%% of %d cells (at most 35%%)" $slvt_share $cell_count]
 
