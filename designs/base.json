@@ -60,7 +60,8 @@
       "+test=config",
       "+test=queue",
       "+test=slow_lines",
-      "+test=entries"
+      "+test=entries",
+      "+test=patches"
     ]
   },
   "spec": "doc/specification.rst",

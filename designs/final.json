@@ -60,7 +60,8 @@
       "+test=config",
       "+test=queue",
       "+test=slow_lines",
-      "+test=entries"
+      "+test=entries",
+      "+test=patches"
     ],
     "defines": [
       "PATCH_CLASSIFIER_FINAL"

@@ -1,4 +1,4 @@
-include = "signoff/patch_classifier.limits.toml"
+include = ["signoff/patch_classifier.limits.toml", "signoff/coverage-$revision.toml"]
 name = "patch_classifier-$revision"
 design = "designs/$revision.json"
 
@@ -39,3 +39,9 @@ reason = "scan chains are stitched after global placement; scan_out is tied low 
 
 [power]
 workload = "test=workload"
+
+# Coverage exclusions of both revisions
+[[coverage.exclude]]
+module = "reorder_queue"
+text = ["if (|(view_job_choice[0] & late_write)) begin"]
+reason = "A front entry takes the late bus in the cycle after its insertion, and the registered job offer can name it two cycles after insertion at the earliest. Only the rear entry of a front and a rear inserted together takes the late bus a cycle later, which the rear branch handles."

@@ -5,11 +5,15 @@ import argparse
 import math
 import sys
 from collections import defaultdict
+from functools import lru_cache
 from pathlib import Path
+
+import numpy as np
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
+from model import network, tables  # noqa: E402
 from model.block import simulate  # noqa: E402
 from model.scenario import Scenario  # noqa: E402
 from model.weights import generate_weights  # noqa: E402
@@ -54,6 +58,84 @@ def weights(seed):
     return _weights[seed]
 
 
+# Line seeds that give chosen pixels. The testbench draws every pixel from a hash of the line's timestamp, view and
+# seed, so a patch of a given brightness or contrast comes from searching seeds, lowest first.
+
+SEED_CHUNK = 1 << 18
+
+
+def seed_pixels(timestamp, view, columns, seeds):
+    """Pixels at these columns of one line, one row for each seed (uint32 seeds, arithmetic wraps)."""
+    base = np.array([(timestamp * 0x9E3779B1 + x * 0x85EBCA77 + view * 0xC2B2AE3D) & MASK32 for x in columns],
+                    dtype=np.uint32)
+    h = base[None, :] + seeds[:, None] * np.uint32(0x27D4EB2F)
+    h ^= h >> np.uint32(15)
+    h *= np.uint32(0x2C1B3C6D)
+    h ^= h >> np.uint32(12)
+    h *= np.uint32(0x297A2D39)
+    h ^= h >> np.uint32(15)
+    return (h >> np.uint32(24)).astype(np.int64)
+
+
+def find_seed(timestamp, view, columns, low, high):
+    """The lowest seed whose pixel at columns[n] lies from low[n] to high[n] for every n."""
+    for start in range(0, 1 << 32, SEED_CHUNK):
+        seeds = np.arange(start, start + SEED_CHUNK, dtype=np.uint32)
+        for column, lowest, highest in zip(columns, low, high):
+            pixels = seed_pixels(timestamp, view, (column,), seeds)[:, 0]
+            seeds = seeds[(pixels >= lowest) & (pixels <= highest)]
+        if seeds.size:
+            return int(seeds[0])
+    raise ValueError(f"no seed of line {timestamp} view {view} passes")
+
+
+def scale_index(total, squares):
+    """Reciprocal square root table index of a patch from its pixel sum and sum of squares."""
+    mean = (total + 128) >> 8
+    return np.minimum(255, np.maximum(0, (squares >> 8) - mean * mean) >> 8)
+
+
+@lru_cache(maxsize=None)
+def variance_walk(view, columns, timestamps, warm, targets, budget=1 << 18):
+    """Seeds for lines that a patch reads only at these columns, 16 lines at a time, so that the windows closing
+    on the 16th line and later step through every scale index in targets, from the first one on. The first 15
+    lines take pixels in the range warm. Each later line takes, among the first `budget` seeds, one that lands on the
+    next index, or else the one that moves closest towards it, the darkest (falling) or brightest (rising) on a
+    tie. Returns the seeds and the index of each window."""
+    falling = targets[0] > targets[-1]
+    direction = 1 if falling else -1
+    seeds = []
+    rows = []
+    for timestamp in timestamps[:15]:
+        seed = find_seed(timestamp, view, columns, [warm[0]] * len(columns), [warm[1]] * len(columns))
+        seeds.append(seed)
+        rows.append(seed_pixels(timestamp, view, columns, np.array([seed], dtype=np.uint32))[0])
+    indices = []
+    remaining = list(targets)
+    candidates = np.arange(budget, dtype=np.uint32)
+    for timestamp in timestamps[15:]:
+        if not remaining:
+            break
+        pixels = seed_pixels(timestamp, view, columns, candidates)
+        window = rows[-15:]
+        total = sum(int(row.sum()) for row in window) + pixels.sum(axis=1)
+        squares = sum(int((row * row).sum()) for row in window) + (pixels * pixels).sum(axis=1)
+        index = scale_index(total, squares)
+        reach = np.nonzero(direction * index >= direction * remaining[0])[0]
+        if not reach.size:
+            raise ValueError(f"variance walk of view {view} cannot reach index {remaining[0]}")
+        closest = reach[direction * index[reach] == (direction * index[reach]).min()]
+        pick = closest[np.argmin(direction * pixels[closest].sum(axis=1))]
+        seeds.append(int(candidates[pick]))
+        rows.append(pixels[pick])
+        indices.append(int(index[pick]))
+        if indices[-1] in remaining:
+            remaining = remaining[remaining.index(indices[-1]) + 1:]
+    if remaining:
+        raise ValueError(f"variance walk of view {view} ends before index {remaining[0]}")
+    return tuple(seeds), tuple(indices)
+
+
 class Case:
     """A scenario with its line table, stream bookkeeping and the outcomes the run is meant to show."""
 
@@ -95,19 +177,21 @@ class Case:
                 raise ValueError(f"{self.name}: view {view} stream already busy in cycle {cycle}")
             self.busy[view].add(cycle)
 
-    def line(self, view, cycle, timestamp, spacing=1, beats=32):
+    def line(self, view, cycle, timestamp, spacing=1, beats=32, seed=None):
         timestamp &= MASK32
-        seed = (timestamp * 2654435761 + view * 40503 + cycle) & MASK32
+        if seed is None:
+            seed = (timestamp * 2654435761 + view * 40503 + cycle) & MASK32
         self.scenario.line(view, cycle, timestamp, spacing=spacing, beats=beats, seed=seed)
         self.first[(view, timestamp)] = cycle
         self.last[(view, timestamp)] = cycle + (min(beats, 32) - 1) * spacing
 
     def plan(self, timestamp_base, period=PERIOD, start=FIRST_LINE, rear_delay=0, spacing=None, beats=None,
-             jump=None, front_delay=None):
+             jump=None, front_delay=None, seeds=None):
         """Lines of both views: line k starts at start + k * period (the rear one rear_delay later, the front one
-        front_delay(k) later)."""
+        front_delay(k) later). seeds maps (view, k) to a pixel seed of its own."""
         self.line_plan = dict(timestamp_base=timestamp_base, period=period, start=start, rear_delay=rear_delay,
-                              spacing=spacing or {}, beats=beats or {}, jump=jump, front_delay=front_delay)
+                              spacing=spacing or {}, beats=beats or {}, jump=jump, front_delay=front_delay,
+                              seeds=seeds or {})
         self.next_index = 0
 
     def plan_start(self, index):
@@ -136,7 +220,7 @@ class Case:
                 else:
                     cycle = self.plan_start(k) + (plan["front_delay"](k) if plan["front_delay"] else 0)
                 self.line(view, cycle, self.plan_timestamp(k), spacing=spacing,
-                          beats=plan["beats"].get((view, k), 32))
+                          beats=plan["beats"].get((view, k), 32), seed=plan["seeds"].get((view, k)))
             self.next_index += 1
 
     def lines_to(self, cycle):
@@ -739,6 +823,118 @@ def run_entries(revision, lanes):
     return case, words
 
 
+def run_patches(revision, lanes):
+    """Every angle in the front job offer, forwarded pairs with operands at both clamps, and a patch at every scale
+    index from 1 to 56."""
+    case = Case("patches", revision, lanes)
+    base = 0x0005_0000
+    rear_delay = 128
+    case.reset(0, 8)
+
+    # Angle sweep, one line of each view a batch. The first of 16 fronts keeps the front extractor busy, and rears
+    # then pair with the other fronts from the youngest to the oldest. Paired entries are offered first, so the
+    # front job offer steps through all 16 angles. A reset clears the queue long before any pair is ready.
+    batches = 16
+    spacing = 17
+    seeds = {}
+    for batch in range(batches):
+        line = base + batch
+        start = FIRST_LINE + batch * PERIOD
+        for k in range(16):
+            case.descriptor_at(FRONT, start + 32 + 2 * k, 0x4000 + 16 * batch + k, spacing * k, 16 * batch + k, 2,
+                               line)
+        for k in range(15):
+            partner = 15 - k
+            case.descriptor_at(REAR, start + rear_delay + 34 + 2 * k, 0x5000 + 16 * batch + k, spacing * partner,
+                               (16 * batch + k + 8) % 256, 2, line)
+        case.read(start + rear_delay + 68, STATUS, 31 << 8)
+        case.reset(start + rear_delay + 88, 2)
+
+    # Patches of pair A, 16 lines at angle 0 around x = 128. The front patch is bright with one dark pixel and the
+    # rear one dark with one bright pixel, so that normalization takes one operand past each clamp in the final
+    # revision.
+    closing = batches + 15
+    centre = 128
+    columns = tuple(range(centre - 7, centre + 9))
+    speck = columns.index(centre)
+    speck_line = closing - 7
+    for k in range(closing - 15, closing + 1):
+        front_low, front_high = [128] * 16, [255] * 16
+        rear_low, rear_high = [0] * 16, [127] * 16
+        if k == speck_line:
+            front_low[speck], front_high[speck] = 0, 40
+            rear_low[speck], rear_high[speck] = 215, 255
+        seeds[(FRONT, k)] = find_seed(base + k, FRONT, columns, front_low, front_high)
+        seeds[(REAR, k)] = find_seed(base + k, REAR, columns, rear_low, rear_high)
+
+    # Scale index walks: the front patch at x = 255 and the rear one at x = 0, both at angle 0 and offset 8, read
+    # 8 and 9 columns of 16 lines and zeros elsewhere
+    first = closing + 1
+    walk_lines = 45
+    timestamps = tuple(base + first + k for k in range(walk_lines))
+    front_columns = tuple(range(248, 256))
+    rear_columns = tuple(range(0, 9))
+    front_seeds, front_indices = variance_walk(FRONT, front_columns, timestamps, (224, 255), tuple(range(56, 30, -1)))
+    rear_seeds, rear_indices = variance_walk(REAR, rear_columns, timestamps, (0, 63), tuple(range(1, 31)))
+    for view, walk in ((FRONT, front_seeds), (REAR, rear_seeds)):
+        for k, seed in enumerate(walk):
+            seeds[(view, first + k)] = seed
+    case.plan(base, rear_delay=rear_delay, seeds=seeds)
+    case.lines_through(first + walk_lines)
+    case.load_weights(case.first[(FRONT, base + batches - 1)] + PERIOD)
+
+    # Pair A through the rear-then-front forwarding path, pair B through the front-then-rear one, then skew 0 so
+    # that the walk entries time out a line after they arrive and keep the patch slots turning
+    timestamp = base + closing
+    rear_done = case.last[(REAR, timestamp)] + 10
+    case.descriptor_at(REAR, rear_done - 1, 0x2A01, centre, 0, 8, timestamp)
+    case.descriptor_at(FRONT, rear_done, 0x0A01, centre, 0, 8, timestamp)
+    case.descriptor_at(FRONT, rear_done + 2, 0x0B01, 40, 128, 8, timestamp)
+    case.descriptor_at(REAR, rear_done + 3, 0x2B01, 40, 0, 8, timestamp)
+    case.write(rear_done + 5, MATCH, 0x0008)
+    case.intend(0x0A01, "classified")
+    case.intend(0x0B01, case.queued)
+
+    for view, x, indices, object_base in ((FRONT, 255, front_indices, 0x6000), (REAR, 0, rear_indices, 0x7000)):
+        for k in range(len(indices)):
+            line = first + 15 + k
+            case.descriptor(view, object_base + line, x, 0, 8, base + line, 10)
+            case.intend(object_base + line, "unpaired")
+
+    # Check the patches that the clamps and the walks rely on against the model's own pixel generator
+    def patch(view, x, closing_line):
+        columns, rows = tables.PATCH_OFFSETS[0]
+        pixels = np.zeros(256, dtype=np.int64)
+        for n in range(256):
+            column = x + columns[n]
+            line = rows[n] - 8
+            if 0 <= column <= 255 and -22 <= line <= 0:
+                k = closing_line + line
+                pixels[n] = tables.line_pixels(base + k, view, seeds[(view, k)])[column]
+        return pixels.reshape(16, 16)
+
+    pair = np.array([patch(FRONT, centre, closing), patch(REAR, centre, closing)])
+    scale, offset = network.normalization(pair)
+    reduced = (pair * scale[:, None, None] - offset[:, None, None] + 32) >> 6
+    if reduced[0].min() >= -128 or reduced[1].max() <= 127:
+        case.problems.append(f"pair A operands from {reduced[0].min()} to {reduced[1].max()} stay within the clamps")
+    for view, x, indices in ((FRONT, 255, front_indices), (REAR, 0, rear_indices)):
+        for k, index in enumerate(indices):
+            pixels = patch(view, x, first + 15 + k)
+            if scale_index(pixels.sum(), (pixels * pixels).sum()) != index:
+                case.problems.append(f"walk patch of view {view} on line {first + 15 + k} misses index {index}")
+
+    words = case.finish()
+    log = []
+    simulate(case.scenario, log)
+    extracted = {int(text.split()[3]) for _, text in log if text.startswith("extraction of entry")}
+    for object_base, indices in ((0x6000, front_indices), (0x7000, rear_indices)):
+        for k in range(len(indices)):
+            if object_base + first + 15 + k not in extracted:
+                case.problems.append(f"walk object {object_base + first + 15 + k:04x} is never extracted")
+    return case, words
+
+
 RUNS = {
     "workload": run_workload,
     "timeout": run_timeout,
@@ -751,6 +947,7 @@ RUNS = {
     "pairing": run_pairing,
     "slow_lines": run_slow_lines,
     "entries": run_entries,
+    "patches": run_patches,
 }
 
 
