@@ -6,6 +6,7 @@ SIGNOFF_CFG := signoff/patch_classifier.toml
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: cases model-test bench mutants coverage early ci ci-flow
 
