@@ -311,7 +311,7 @@ Floorplan
 
 The macros follow the plan's arrangement. The front ring macros form a row along the north edge from x = 0 to 97 um and the rear ring macros the mirrored row along the south edge, each pair facing across a 15 um channel that carries both pin faces. The front activations abut the last front ring macro, and the rear weights sit below them at x = 113 um. The rear activations and the FC weights sit flush with the east edge, and the front weights stand 40 um west of the FC weights, which leaves the FC head its pocket next to the reject pins. Each stack's weight and activation memories face each other across its lanes. Every macro pin face has at least 14 um of open core in front of it, and rows are cut 2 um around every macro.
 
-The outline is sized from the synthesized cells of the final revision (commit 01fe853): about 15,300 um² of cells, plus about 20% for scan flops, repair buffers and taps, is about 18,400 um², which at 54% needs 34,000 um² of free core. With 12,943 um² of macros, a 3:2 core of 652 rows of 0.27 um is 265.14 x 176.04 um, and the die with a 1.08 um margin is 267.3 x 178.2 um. At placement the final revision measured 50.6% and the base 48.0% (run record First placement). The outline is proposed, not frozen: it is fixed with the RTL freeze.
+The outline is sized from the placed cells of the final revision. At placement in the first outline (commit 7c75ad4) its cells and taps took 16,939 um², which at 54% needs 31,370 um² of free core. With 12,944 um² of macros the core needs 44,310 um². A 3:2 die whose core sits 1.08 um inside it has a core area of 1.5 h² + 1.08 h for a core height h, so h is 171.5 um, and rounded to whole 0.27 um rows that is 636 rows. The core is then 258.66 x 171.72 um and the die 260.82 x 173.88 um. Placed in this outline (commit recorded in the run table), the final revision measures 53.6% and the base 51.1%. The outline and the pin positions are frozen with the RTL.
 
 The west pins run from south to north as rear pixels (just north of the rear ring row), rear descriptors and front descriptors (around the middle), and front pixels (just south of the front ring row). The reject pins are on the east edge between the rear activations and the FC weights, and ``clk_core`` is at the centre of the south edge with the reset and scan pins east of it. The flow's floorplan plan holds the exact positions.
 
@@ -323,6 +323,25 @@ M1 and M2 carry the rails, M5 and M6 the straps over cells and macros, and M8 an
 Clocking and reset
 ------------------
 
-Everything runs on ``clk_core``, so there are no clock-domain crossings. The clock root is at the south edge centre, and the SRAM clock pins hang on the register tree. Clock gates (``clock_gate``, an ICG cell) cover each stack's lanes, the FC head, the extractors and each queue entry, and their test enable is ``scan_en``. Full scan uses 16 chains with ports declared in the RTL. In ``scan_shift`` the clock runs at 10 ns.
+Everything runs on ``clk_core``, so there are no clock-domain crossings. The clock root is at the south edge centre, and the SRAM clock pins hang on the register tree. The tree is held to the figures below at the slow and fast corners, in both modes, measured from the ``clk_core`` port on the extracted layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - Insertion delay to any register or SRAM clock pin
+     - 400 ps
+   * - Skew between register clock pins
+     - 60 ps
+   * - SRAM clock pin arrival from the mean register arrival
+     - within 60 ps either way
+
+The skew figure takes 6% of the period on top of the 30 ps setup uncertainty, and the SRAM window keeps the 50 ps input hold of the macros within reach of a few delay cells. Clock gates (``clock_gate``, an ICG cell) cover each stack's lanes, the FC head, the extractors and each queue entry, and their test enable is ``scan_en``. Full scan uses 16 chains with ports declared in the RTL. In ``scan_shift`` the clock runs at 10 ns.
 
 ``rst_n`` passes through ``reset_pipeline``, two registers and a registered fan-out, so the internal reset follows ``rst_n`` two cycles later. All control registers reset synchronously, so a reset of two cycles clears them all. Data registers without a reset carry nothing that a valid bit does not qualify.
+
+Freeze
+------
+
+The RTL of both revisions is frozen at commit 7c75ad4. The outline and the pin positions are frozen with it, as the floorplan plan and pin order of the flow hold them at commit f304aa6. A later change to either needs a reason from a report, a review or a failing test, and is listed here with that reason.

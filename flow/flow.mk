@@ -6,6 +6,7 @@ BUILD_DIR    ?= $(PROJECT_ROOT)/build
 FLOW_THREADS ?= 4
 FLOW_HOME    ?= /opt/orfs/flow
 OPENROAD_EXE ?= openroad
+PYTHON_EXE   ?= /opt/eda/bin/python3
 
 STAGE_DIR  = $(abspath $(BUILD_DIR))/$(REVISION)
 FLOW_DIR   = $(PROJECT_ROOT)/flow
@@ -20,7 +21,7 @@ export PROJECT_ROOT REVISION STAGE_DIR FLOW_DIR FLOW_THREADS
 export FLOW_DONT_USE
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: synth floorplan scan pdn place check-placed check-placed-fault image FORCE
+.PHONY: synth floorplan scan pdn place cts grt route gds check-placed check-placed-fault image FORCE
 FORCE:
 
 synth: $(STAGE_DIR)/synth/1_synth.v
@@ -28,6 +29,10 @@ floorplan: $(STAGE_DIR)/floorplan.odb
 scan: $(STAGE_DIR)/scan.odb
 pdn: $(STAGE_DIR)/pdn.odb
 place: $(STAGE_DIR)/place.odb
+cts: $(STAGE_DIR)/cts.odb
+grt: $(STAGE_DIR)/grt.odb
+route: $(STAGE_DIR)/final.odb
+gds: $(STAGE_DIR)/final.gds
 
 # Content hashes
 # A stage's hash file is rewritten only when the content of its inputs or
@@ -82,6 +87,45 @@ PLACE_INPUTS = $(STAGE_DIR)/pdn.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl 
 $(eval $(call stage_hash,place,$(PLACE_INPUTS),$(STAGE_SETTINGS)))
 $(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.hash
 	$(OPENROAD_RUN) -log place.log $(FLOW_DIR)/place.tcl
+
+# Detailed routing runs on more threads than the other stages.
+ROUTE_THREADS ?= 8
+AFTER_TREE = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/constraints.tcl $(PROJECT_ROOT)/constraints/func.sdc
+
+CTS_INPUTS = $(STAGE_DIR)/place.odb $(FLOW_DIR)/cts.tcl $(AFTER_TREE)
+$(eval $(call stage_hash,cts,$(CTS_INPUTS),$(STAGE_SETTINGS)))
+$(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.hash
+	$(OPENROAD_RUN) -log cts.log $(FLOW_DIR)/cts.tcl
+
+GRT_INPUTS = $(STAGE_DIR)/cts.odb $(FLOW_DIR)/grt.tcl $(AFTER_TREE)
+$(eval $(call stage_hash,grt,$(GRT_INPUTS),$(STAGE_SETTINGS)))
+$(STAGE_DIR)/grt.odb: $(STAGE_DIR)/grt.hash
+	$(OPENROAD_RUN) -log grt.log $(FLOW_DIR)/grt.tcl
+
+ROUTE_INPUTS = $(STAGE_DIR)/grt.odb $(FLOW_DIR)/route.tcl $(AFTER_TREE)
+$(eval $(call stage_hash,route,$(ROUTE_INPUTS),$(STAGE_SETTINGS) $(ROUTE_THREADS)))
+$(STAGE_DIR)/final.odb: $(STAGE_DIR)/route.hash
+	cd $(STAGE_DIR) && FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD_EXE) -exit -no_init -no_splash \
+	  -threads $(ROUTE_THREADS) -log route.log $(FLOW_DIR)/route.tcl
+
+# GDS
+# KLayout reads the DEF with the kit's LEFs and merges the cells' GDS. The
+# fakeram macros have no GDS, so their cells stay empty, as in the stock flow.
+GDS_CELLS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_INPUTS = $(STAGE_DIR)/final.odb $(FLOW_DIR)/write_def.tcl
+$(eval $(call stage_hash,gds,$(GDS_INPUTS),$(STAGE_SETTINGS)))
+$(STAGE_DIR)/final.gds: $(STAGE_DIR)/gds.hash
+	$(OPENROAD_RUN) -log write_def.log $(FLOW_DIR)/write_def.tcl
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(STAGE_DIR)/klayout.lyt --reference-dir $(STAGE_DIR) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+	cd $(STAGE_DIR) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=patch_classifier \
+	  -rd in_def=$(STAGE_DIR)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=$(STAGE_DIR)/final.gds.new -rd tech_file=$(STAGE_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(STAGE_DIR)/gds.log 2>&1 || { tail -20 $(STAGE_DIR)/gds.log; exit 1; }
+	mv $(STAGE_DIR)/final.gds.new $@
 
 # Floorplan and scan targets on the placed database
 check-placed: $(STAGE_DIR)/place.odb
