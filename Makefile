@@ -39,12 +39,14 @@ early: place
 	  --early build/$(REVISION)/place.odb --out build/signoff/early-$(REVISION)
 
 # Continuous integration: the source checks and coverage, then the mutants
-# beside the base revision's flow through placement and its checks
+# beside the base revision's flow through placement and its checks. The flow
+# runs on eight threads and the mutants on six, which fills the machine, so
+# CI's placement differs from the four-thread runs that the records use.
 ci: model-test bench coverage
-	$(MAKE) -j2 mutants ci-flow
+	$(MAKE) -j2 SIGNOFF_JOBS=6 mutants ci-flow
 
 ci-flow:
-	$(MAKE) REVISION=base early check-placed check-placed-fault
+	$(MAKE) REVISION=base FLOW_THREADS=8 early check-placed check-placed-fault
 
 # Sign-off of one revision from its sources to GDS: the sign-off command in
 # both modes, then the project's own scripts, each beside its fault case.

@@ -123,9 +123,9 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/gds.hash
 	  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
 	cd $(STAGE_DIR) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=patch_classifier \
 	  -rd in_def=$(STAGE_DIR)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
-	  -rd out_file=$(STAGE_DIR)/final.gds.new -rd tech_file=$(STAGE_DIR)/klayout.lyt -rd layer_map="" \
+	  -rd out_file=$(STAGE_DIR)/final.new.gds -rd tech_file=$(STAGE_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(STAGE_DIR)/gds.log 2>&1 || { tail -20 $(STAGE_DIR)/gds.log; exit 1; }
-	mv $(STAGE_DIR)/final.gds.new $@
+	mv $(STAGE_DIR)/final.new.gds $@
 
 # Floorplan and scan targets on the placed database
 check-placed: $(STAGE_DIR)/place.odb

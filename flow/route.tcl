@@ -14,20 +14,21 @@ source $platform/setRC.tcl
 
 # Routing
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $stage_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $stage_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Antennas left after routing
 # Each round adds diodes and routes again, at most three times.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $stage_dir/route_drc.rpt -verbose 1
+  detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $stage_dir/route_antennas.rpt
 
 # Fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour has its own implant layer, so each gap takes the
+# filler of its neighbours' flavour.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is in ps at the slow corner (setup) and the fast corner (hold), before the clock tree, with estimated parasitics. Utilization is standard-cell area over the core less the macros. Cell counts are those of the ORFS synthesis report. The commit is the one whose files the run used.
+One row per run that decided something. Slack is in ps at the slow corner (setup) and the fast corner (hold), with the parasitics that the stage estimates (placement, or global routing from the global route on), unless the row names sign-off. Utilization is standard-cell area over the core less the macros. Cell counts are those of the ORFS synthesis report. The commit is the one whose files the run used.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,51 @@ One row per run that decided something. Slack is in ps at the slow corner (setup
      - not routed
      - 16,939 cells, 50.2%
      - Dispatch register
+   * - placement in the 636-row outline
+     - f304aa6
+     - base
+     - detailed placement
+     - 114,507
+     - -0.6
+     - -1.0
+     - -12.2
+     - not routed
+     - not routed
+     - 16,069 cells, 51.1%
+     - Outline in the specification, Floorplan
+   * - placement in the 636-row outline
+     - f304aa6
+     - final
+     - detailed placement
+     - 120,575
+     - 0.5
+     - 0.0
+     - -13.6
+     - not routed
+     - not routed
+     - 16,859 cells, 53.6%
+     - Outline in the specification, Floorplan
+   * - clock tree and repair
+     - 07d7748
+     - base
+     - clock tree
+     - 126,420
+     - -0.7
+     - -1.5
+     - -0.8
+     - not routed
+     - not routed
+     - 30,147 with macros
+     - Clock tree
+   * - global route and repair
+     - 07d7748
+     - base
+     - global route
+     - 126,828
+     - -9.2
+     - -17.2
+     - 3.3
+     - 0 on M2 to M7
+     - not routed
+     - 30,181 with macros
+     - Clock tree
