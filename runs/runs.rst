@@ -150,3 +150,27 @@ One row per run that decided something. Slack is in ps at the slow corner (setup
      - not routed
      - 30,181 with macros
      - Clock tree
+   * - detailed route and sign-off
+     - 00c8f81
+     - base
+     - GDS, whole signoff run
+     - 126,828
+     - -17.4 (sign-off)
+     - -145 (sign-off, in all)
+     - -11.9 (sign-off)
+     - 0 on M2 to M7
+     - 0 (router and DRC)
+     - 17,238 cells, 54.8%
+     - First routed base and sign-off
+   * - clock tree on the flow's own trunk
+     - 0083b8a
+     - base
+     - clock tree
+     - 122,837
+     - 0.1
+     - 0.0
+     - 1.7
+     - not routed
+     - not routed
+     - 29,877 with macros
+     - First routed base and sign-off
