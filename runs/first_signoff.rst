@@ -40,4 +40,4 @@ The project's scripts on the routed database: the scan flush passes on all 16 ch
 Next tree
 ---------
 
-A trunk built by the flow, with region taps and separate branches for the clock gates and a balancing step that places delay buffers ahead of the early groups, now stands in the clock tree stage. On the same placement, with placement estimates after repair, it gives 336.6 to 378.9 ps of insertion and 42.3 ps of skew at SS, 33.3 ps at FF, SRAMs 8 to 23 ps ahead of the registers, and 5,782 hold buffers instead of 9,662 (setup +0.1 ps, hold +1.7 ps). It has not been routed yet, so the sign-off figures above belong to the earlier tree.
+A trunk built by the flow, with region taps and separate branches for the clock gates and a balancing step that places delay buffers ahead of the early groups, now stands in the clock tree stage. On the same placement, with placement estimates after repair, it gives 336.6 to 378.9 ps of insertion and 42.3 ps of skew at SS, 33.3 ps at FF, SRAMs 8 to 23 ps ahead of the registers, and 5,782 hold buffers instead of 9,662 (setup +0.1 ps, hold +1.7 ps). Global routing on it had no overflow and read -0.5 ps of setup and +0.8 ps of hold after repair, against -9.2 and +3.3 ps with the earlier tree. It has not been routed in detail yet, so the sign-off figures above belong to the earlier tree.

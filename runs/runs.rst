@@ -174,3 +174,15 @@ One row per run that decided something. Slack is in ps at the slow corner (setup
      - not routed
      - 29,877 with macros
      - First routed base and sign-off
+   * - global route on the flow's own trunk
+     - 0083b8a
+     - base
+     - global route
+     - 123,830
+     - -0.5
+     - -0.5
+     - 0.8
+     - 0 on M2 to M7
+     - not routed
+     - 29,951 with macros
+     - First routed base and sign-off
